@@ -69,7 +69,7 @@ of lane ``lane``. Lanes 0 to 31 are DQ, 32 to 35 ECC, 36 and 37 parity, 38 and
 ``_col_cmd`` (WL from the active timing set), one cycle per WR, in WR order.
 The stack answers each RD with one cycle of ``_rddata_valid``, RL cycles after
 the RD, in RD order. The engine supports RL up to 44 cycles in either bin
-(``RL_MAX``, 40 ns at 1.1 GHz) and WL up to 16.
+(``RL_MAX``, 40 ns at 1.1 GHz) and WL from 2 to 16.
 
 Data on the lanes
 ~~~~~~~~~~~~~~~~~
