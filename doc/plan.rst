@@ -1,0 +1,427 @@
+sabaean-hte specification
+=========================
+
+sabaean-hte is the HBM3 channel test engine of a known-good-stack tester. One
+engine drives the eight channels of one 12-high stack. Each channel has two
+pseudo-channels (PCs), so the engine serves 16 PCs, and each PC moves one
+32-byte burst per cycle, read or write. In the 1.1 GHz bin that is
+16 x 32 B x 1.1 GHz = 563.2 GB/s. A test site holds two engines and the ASIC
+four sites, eight engines in all.
+
+The engine is built in ASAP7 as two hardened levels. Ports, registers, the
+program format and the DFI timing rules are in the interface document
+(*Interface of sabaean-hte*). This document covers the structure, the
+pipeline, the clocks, the floorplan and the budgets.
+
+======================= ================ ====== ======================
+level                   module           copies SRAM macros
+======================= ================ ====== ======================
+partition               ``hte_channel``  8      none
+top                     ``sabaean_hte``  1      18 ``fakeram_256x64``
+======================= ================ ====== ======================
+
+Every SRAM is instantiated through the wrapper ``hte_sram_256x64``, every
+clock gate through ``hte_clk_gate`` and every synchronizer through
+``hte_sync`` or ``hte_rst_sync``.
+
+Sizing
+------
+
+``BANK_TIMERS`` in ``hte_pkg`` is the number of bank timer sets per PC. A
+12-high stack has three SIDs of 16 banks, so 48 timer sets cover the whole
+stack and is the planned value. The accepted range is 32 to 64. Below 48,
+``SID_BASE`` maps the timer sets onto the SIDs under test and the tester runs
+one SID group at a time.
+
+The instance estimates are 24,000 per partition and 15,000 for the top's own
+logic, plus about 11,000 port buffers at the top. They are corrected from the
+first synthesis and recorded in the section Measured sizes; they are never
+met by padding or cutting function.
+
+Partition
+---------
+
+The partition owns one channel. Per PC it contains these units.
+
+=================== ==============================================================
+unit                function
+=================== ==============================================================
+``pc_cmd_queue``    eight-entry in-order row queue (ACT, PRE, PREA) and column queue (RD, WR)
+``pc_bank_timers``  ``BANK_TIMERS`` timer sets with registered ready bits per command class
+``pc_scheduler``    one-cycle issue decision with the issue-register compare
+``pc_refresh``      per-bank refresh rounds, postponement, RFM, maintenance request
+``pc_expect_gen``   expected data, SEC-DED check bits and parity (two copies)
+``pc_repair``       redundant-lane remapping in both directions
+``pc_compare``      40-lane compare, OR over eight beats
+``pc_rd_track``     in-order read tags between RD issue and ``rddata_valid``
+=================== ==============================================================
+
+The DFI registers (``ch_dfi_regs``), the configuration registers with one
+timing set per bin (``ch_cfg``), the clock mux and the reset synchronizer are
+shared by the two PCs.
+
+Command issue
+~~~~~~~~~~~~~
+
+The generator's stream fills the queues, one row word and one column word per
+cycle at most, under credit flow control. Each cycle the scheduler moves at
+most one row command and one column command into the issue register, and the
+DFI output register sends them one cycle later.
+
+The bank timers register a ready bit per bank and command class, computed
+from the timers' next state. The decision from those ready bits to the issue
+register takes exactly one cycle, so column commands to different bank groups
+run back to back. The ready bits lag the issue register by one cycle. Every
+candidate is therefore also compared with the command in the issue register
+for each timing class that one command can start:
+
+- same bank (tRCD, tRAS, tRTP, tWR, tRC, tRP),
+- same bank group (tCCD_L, tRRD_L, tWTR_L),
+- any ACT (tRRD_S, and the issue register counts in the tFAW window),
+- a change of column direction (tWTR_S, tRTW).
+
+The row and column candidates of one cycle are also compared with each other,
+so a PRE and a column to one bank never issue together.
+
+A column command carries its row, which is its tag for the ACT that opens it.
+It issues only when its bank is open on that row and tRCD has run out. A PRE
+carries the sequence number of the last column to its row and waits until
+that column has issued and its tRTP or tWR has run out. Because columns issue
+in order, the PRE can never close a row that a queued or not yet received
+column still needs. PREA waits the same way for the last column before it.
+``fail_hold`` blocks only RD issue, and the PRE and ACT behind a held RD in
+other banks still issue in order.
+
+Refresh and RFM
+~~~~~~~~~~~~~~~
+
+The top broadcasts ``refresh_tick`` to all 16 PCs in the same cycle. Each tick
+owes one REFpb. A PC refreshes its SID group in rounds in which every bank
+gets one REFpb, and sends REFpb only to a closed bank that no queued command
+references. The owed count may grow to the postpone limit P (8 by default)
+while banks are busy. When it reaches P and no bank can be refreshed, the PC
+raises a maintenance request. At its next row boundary the generator stops
+opening rows, lets the columns of the open rows issue, sends PREA, waits for
+the acknowledgement of every PC that asked, and resumes. The stall counts in
+the throughput figure. All-bank refresh always goes this way during a step.
+
+With N banks in the group and a tick interval T, every bank is refreshed at
+least once in every window of (N + 2P) x T cycles: a round takes N ticks, a
+bank can be last in one round and first in the next, and each round can be
+postponed by up to P ticks.
+
+RFM counts the ACTs of every bank. Before an ACT to a bank whose count has
+reached RAAIMT, the PC sends RFMpb to that bank, which is closed at that
+moment. RFM therefore never waits for maintenance, and no bank exceeds
+RAAIMT ACTs between two RFMs. The reference document on HBM controller
+partitioning (section "Experimental Setup", Table I) gives a refresh interval
+of 3.9 us, a refresh cycle of 280 ns and RFM thresholds of 1024 initial and
+1536 maximum; the defaults follow those figures.
+
+Recovery after ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel reset can land while rows are open, refresh is under way and reads
+are in flight. After release each PC treats every bank as open, loads every
+timer with the larger value over both bins, sends PREA and one REFab, ignores
+``rddata_valid`` while its read tracker is empty (so reads from before the
+reset are dropped), and reports ready after RL_MAX more cycles. The generator
+starts only when all eight partitions report ready.
+
+Read-return pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+A read burst at the partition pins must reach the top's merge buffer within 8
+cycles, so that stop-on-fail halts the generator at a known address. The
+pipeline uses 6 and keeps 2 in reserve for timing fixes.
+
+===== =============================================== ================================
+cycle stage                                           place
+===== =============================================== ================================
+1     DFI input register                              partition, DFI edge
+2     repair remap, expected data from the tag        partition
+3     compare and per-lane OR over 8 beats            partition
+4     fail vector output register                     partition, inner edge
+5     column hub register                             top, centre strip below the partition
+6     merge buffer lookup and accumulate              top, beside the PC's SRAM
+===== =============================================== ================================
+
+An assertion in each partition checks that a fail record leaves three cycles
+after its read data is registered, and one in the top checks the two top
+stages.
+
+Top
+---
+
+================================ ==================================================
+unit                             function
+================================ ==================================================
+``hte_ahb_slave``, ``hte_regs``  AHB-Lite port, ID, STATUS, IRQ and BIN on ``hclk``
+``hte_cdc_bridge``               request and acknowledge between ``hclk`` and the channel clock
+``hte_bin_ctrl``                 speed-bin switch sequence
+``hte_clk_root``                 root clock gates at the west edge
+``hte_top_core``                 channel-domain registers, step control, refresh ticks
+``gen_*``                        algorithmic address and command generator, two program SRAMs
+``bmp_*``                        column hubs, merge buffers, bitmap SRAMs, overflow counters
+================================ ==================================================
+
+Generator
+~~~~~~~~~
+
+Two program SRAMs of 256 x 64-bit instructions run ping-pong. The host loads
+one while the sequencer runs the other. The sequencer walks march elements
+over address ranges and emits one row command and one column command per
+cycle. Rows are opened ahead of their columns so that a bank-group-interleaved
+element runs one column per cycle with every ACT and PRE hidden. The stream is
+broadcast to all 16 PCs with a per-PC enable mask, and the generator issues a
+word only while every enabled PC has a credit for that queue. The stream
+travels at most about 350 um from the die centre to a column hub, with one
+register stage in each hub.
+
+Merge buffer
+~~~~~~~~~~~~
+
+Per PC, a merge buffer keyed by bitmap address ORs incoming lane fail
+vectors. Evicted entries are written to the PC's SRAM by read-modify-write,
+which takes two cycles of the single port, so the buffer drains at most one
+entry every two cycles. Zero fail vectors never enter it.
+
+Read records cannot be stalled once the RD has issued. When a buffer's
+occupancy reaches its high-water mark H, ``fail_hold`` stops RD issue in every
+partition. The skid S is the number of records that can still arrive, one per
+cycle at most:
+
+======================================================== ======
+term                                                     cycles
+======================================================== ======
+occupancy to ``fail_hold`` register at the merge buffer  1
+column hub register                                      1
+partition input register                                 1
+issue decision (the last RD already decided)             1
+DFI output register                                      1
+read latency RL_MAX                                      44
+return stages 1 to 6                                     6
+S                                                        55
+======================================================== ======
+
+RL_MAX is the larger cycle count over both bins: DRAM and PHY read latency is
+largely fixed in nanoseconds, so the faster bin has more cycles. The engine
+supports read latencies up to 40 ns, which is 44 cycles at 1.1 GHz and 32 at
+800 MHz. During the skid the buffer evicts at least floor(S / 2) = 27
+entries, so it grows by at most 28 beyond H. The high-water mark is the
+working set of a bank-group-interleaved march over 16 banks, H = 16, and each
+buffer holds H + 28 = 44 entries. A record that still finds the buffer full
+is counted in the PC's overflow counter, which must read zero after every
+test.
+
+Step end and clear
+~~~~~~~~~~~~~~~~~~
+
+A step ends when the generator has met END and every partition and the top
+have drained, and then every merge buffer is flushed to its SRAM before step
+done is set. A clear invalidates the buffers and writes all 256 words of
+every bitmap SRAM. AHB access to a bitmap while a step, flush or clear runs
+gets an immediate ERROR response, so the read-modify-writes always own the
+port during a step and the AHB port never waits on a step that cannot end (a
+stack that never returns a read strobe, for example).
+
+Stop on fail
+~~~~~~~~~~~~
+
+The first fail record that reaches the top stops the generator and latches the
+failing PC, its bitmap address and the sequence number of the failing RD. The
+generator issues no further column, lets the issued ones finish, and closes
+every row with PREA. With every bank closed, per-bank refresh continues while
+the host studies the fail, for as long as it takes.
+
+Clocks and modes
+----------------
+
+========== ============ ========= ========================== ====================
+clock      source port  period    setup / hold uncertainty   relation
+========== ============ ========= ========================== ====================
+clk_hi     ``clk_hi``   0.909 ns  27 / 8 ps                  asynchronous to all
+clk_lo     ``clk_lo``   1.25 ns   38 / 8 ps                  asynchronous to all
+hclk       ``hclk``     2.5 ns    75 / 8 ps                  asynchronous; AHB-Lite
+scan_clk   ``scan_clk`` 10 ns     none / 8 ps                scan shift only
+========== ============ ========= ========================== ====================
+
+The modes are ``func_hi``, ``func_lo`` and ``scan_shift``, closed on one
+layout at the slow (SS, 0.63 V, 100 C) and fast corners.
+
+Clock muxes
+~~~~~~~~~~~
+
+Each partition and the top select clk_hi or clk_lo through their own
+glitch-free mux, nine in all. A mux is three clock-gate legs (clk_hi, clk_lo,
+scan_clk) into one OR. The clk_hi and clk_lo leg enables are synchronized on
+their own clock and interlocked, so a leg opens only after the other has
+closed, and each enable is taken by the gate's latch while its clock is low.
+The legs also carry the level's run enable, so the mux legs are the trunk
+gates and no separate trunk gate adds insertion delay. The scan leg is opened
+by ``test_mode``. A second pair of legs without the run enable gives a small
+free-running branch for the configuration registers, the refresh tick and the
+bridge's receivers.
+
+After the muxes the channel clock is one synchronous domain across the
+hierarchy. The SDC creates both PLL clocks on their ports and uses case
+analysis on the mux legs to pass clk_hi in ``func_hi`` and clk_lo in
+``func_lo``, so paths between partitions and top are timed as one clock.
+
+Clock gating and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both PLL clocks reach nine muxes and would toggle whether selected or not, and
+most idle power lies in those distributions and the trunks after each mux.
+The engine therefore gates at three places:
+
+- Root gates. Each PLL clock passes a clock gate at the west edge that also
+  drives the first trunk segment. The gate of the unselected clock is closed.
+- Trunk gates. The mux legs carry the run enable, which opens two cycles
+  before the first command of a step and for refresh and maintenance.
+- Leaf gates. Synthesis infers clock gates for wide enabled registers.
+
+The idle ratio, standard-cell power with the engine configured, all clocks
+running and no step active, against full load in ``func_hi``, must be at most
+15%.
+
+Speed-bin switch
+~~~~~~~~~~~~~~~~
+
+The switch is refused unless no step is active. ``hte_bin_ctrl`` holds
+refresh, waits until all eight partitions and the top report drained, holds
+the channel side of the bridge and every run enable, opens the new clock's
+root gate, changes ``clk_sel`` at all nine muxes, waits until all nine report
+the new selection through synchronizers, closes the old root gate, and
+releases the bridge, the run enables and refresh. Each level keeps a timing
+register set per bin, so nothing is reprogrammed.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the channel domain and ``hresetn`` the ``hclk`` domain, each
+asserted asynchronously and released through a synchronizer at each level.
+ASAP7 scan flops have no asynchronous reset, so every other register uses a
+synchronous reset or none, with one exception. The clock control (the bin
+register, the root-gate enables and their synchronizers, and the mux leg
+enables) is held in non-scan flops with asynchronous reset, reset only by the
+engine reset, the state in which both resets are asserted. The engine reset
+selects clk_hi with both root gates open. Clocks keep running through every
+reset. The behaviour of each reset alone is given in the interface document,
+section Resets.
+
+Floorplan
+---------
+
+The outline is a wide rectangle of about 4.5:1. The partitions sit in two
+rows of four. The south row (``u_ch0`` to ``u_ch3``) is R0 with its DFI edge
+on the die's south edge, and the north row (``u_ch4`` to ``u_ch7``) is MX
+with its DFI edge on the north edge. MX keeps the west-to-east pin order, so
+both rows show the same PHY slice order (see *DFI pin order*). Clock and
+AHB-Lite pins are on the west edge.
+
+============================== =====================================================
+region                         contents
+============================== =====================================================
+port buffer strips, 4 um       the top's buffer on each DFI port, along both long edges
+partition rows                 four partitions each, plain channels of at most 12 um
+centre strip, about 55 um      per column, four bitmap SRAMs in two facing pairs, their
+                               merge buffers and the column hub; the generator and its
+                               two program SRAMs at the die centre
+west strip, about 35 um        AHB slave, registers, bridge, bin control, root gates,
+                               ``hclk`` test bypass, reset synchronizers, west pins
+============================== =====================================================
+
+A partition of 24,000 instances with about 6,900 scan flops needs about
+8,300 um2 at 56% utilization, so the partition box is near 170 x 48.6 um
+(180 rows of 0.27 um, a multiple of two so that mirrored copies keep rail
+polarity). Four boxes and three channels of 12 um give 716 um, and the west
+strip brings the outline near 755 um. Two rows, the centre strip and the two
+port strips give about 165 um.
+
+Each partition edge carries 1,362 DFI pins (two PCs of 681), about 8 per um
+on a 170 um edge, against about 30 tracks per um on M3, M5 and M7. Partitions
+route on M1 to M6 and the top on M1 to M7. Sizes from the first synthesis
+replace these estimates in the section Measured sizes.
+
+Clock distribution
+------------------
+
+From the west pins, each PLL clock runs on wide M7 with a non-default rule
+along the centre strip to the die centre, then in a balanced H-tree to the
+four column centres, and from each to the north and south partition clock
+pins at the middle of their inner edges. The top's own mux sits at the die
+centre. SRAM clock pins hang on the top's register tree, not on a macro tree.
+
+The worst path is about 620 um of wire, priced at SS:
+
+=========================================== ============
+segment                                     estimate
+=========================================== ============
+repeated M7 wire, 620 um at about 0.43 ps/um  267 ps
+root gate, driving the first segment          46 ps
+mux leg gate and OR                           100 ps
+partition tree                                150 ps
+total, against 600 ps                         563 ps
+=========================================== ============
+
+The common trunk makes most of the path common to launch and capture, which
+keeps the skew across partitions within 100 ps. A partition tree over 150 ps
+is reworked first.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit is 3% of the supply per rail, shared out between the
+levels because their drops add: 1.0% inside a partition and 2.0% at the top.
+Each SRAM macro is assumed to draw 3 mW. The partition grid ends on M6 with
+its supply pins there. The top grid ends on M7 with its supply pins there,
+and reaches the partitions' M6 pins with M7 straps. The IR analysis feeds the
+top at the points where a chip-level M8 grid would cross the M7 straps.
+
+Budgets
+-------
+
+======================= ======================================================== ==========================
+item                    budget                                                   held by
+======================= ======================================================== ==========================
+IR drop, static         1.0% in a partition, 2.0% at the top                     sign-off at each level
+skew                    80 ps in a partition, 100 ps across partitions and top   project script, flat
+insertion delay         600 ps from clock pin to any flop, both functional modes project script, flat
+SLVT share              at most 35% of instances                                 project script
+partition utilization   56%                                                      project script
+idle ratio              at most 15% of full load in ``func_hi``                  project script, two bench runs
+DFI port delay          360 ps at 1.1 GHz, 500 ps at 800 MHz, from mean arrival  sign-off limits
+AHB-Lite port delay     1.25 ns each way, from mean arrival                      sign-off limits
+read burst to merge     8 cycles, 6 used                                         RTL assertions
+throughput              563 GB/s                                                 testbench figure
+======================= ======================================================== ==========================
+
+The DFI and AHB budgets count from the mean clock arrival at the port
+registers, so the insertion delay is not part of the port path. The PHY's
+DFI clock must be aligned to that mean arrival at integration.
+
+Scan
+----
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after a first global placement. Each partition has two chains. Top-level
+chain 2k + c runs through chain c of partition k and then through a share of
+the top's own flops, ``hclk`` flops included, which shift on ``scan_clk``
+through the ``hclk`` test bypass. The clock-control flops and the first stage
+of every synchronizer are not on a chain.
+
+Verification
+------------
+
+The protocol models (Murphi) check the HBM3 bank command protocol and the
+scheduler pipeline before the scheduler is trusted. The Python reference model
+gives the column stream, the expected data and the expected bitmap of a
+program. The self-checking top-level testbench is written from this
+specification and the interface document, with a stack model that checks
+every DFI timing rule and injects lane faults.
+
+Measured sizes
+--------------
+
+This section is filled from the first synthesis of each level.
