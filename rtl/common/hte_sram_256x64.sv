@@ -1,0 +1,20 @@
+// Single-port 256 x 64 SRAM of the platform, one read or one write per cycle.
+module hte_sram_256x64 (
+  input  logic clk,
+  input  logic enable,
+  input  logic write,
+  input  logic [7:0] addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata          // the cycle after a read, held until the next read
+);
+
+  fakeram_256x64 u_macro (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
