@@ -1,0 +1,182 @@
+// ID, STATUS, IRQ and BIN registers and the interrupt, on hclk.
+module hte_regs (
+  input  logic hclk,
+  input  logic hrst,
+
+  // ACCESS FROM THE SLAVE
+  input  logic [15:0] decode_addr,
+  output logic decode_local,
+  input  logic [15:0] access_addr,
+  input  logic local_write,
+  input  logic channel_write_done,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0] local_rdata,
+
+  // CHANNEL DOMAIN
+  input  logic channel_in_reset,            // hclk domain, from the bridge
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:0] status,                // bits 5, 7 and 8 are made on this side
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic step_done_toggle,
+  input  logic clear_done_toggle,
+  input  logic refused_toggle,
+
+  // BIN CONTROL
+  input  logic bin,
+  input  logic bin_running,
+  input  logic bin_done,
+  input  logic bin_refused,
+  output logic bin_request,
+  output logic bin_request_value,
+  output logic bin_busy,
+
+  output logic irq
+);
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CONFIG = 16'h0008;
+  localparam logic [15:0] ADDR_STATUS = 16'h000C;
+  localparam logic [15:0] ADDR_IRQ = 16'h0010;
+  localparam logic [15:0] ADDR_BIN = 16'h0014;
+  localparam logic [31:0] ID_VALUE = 32'h4854_4531;
+
+  localparam int STATUS_STEP_ACTIVE = 0;
+  localparam int STATUS_FLUSH_OR_CLEAR = 3;
+  localparam int STATUS_BITMAP_BUSY = 4;
+  localparam int STATUS_REFUSED = 9;
+
+  localparam int IRQ_STEP_DONE = 0;
+  localparam int IRQ_CLEAR_DONE = 1;
+  localparam int IRQ_BIN_DONE = 2;
+  localparam int IRQ_REFUSED = 3;
+
+  logic [6:0] status_seen;
+  logic [9:0] channel_status;
+  logic [2:0] toggle_seen;
+  logic [2:0] toggle_previous;
+  logic [2:0] toggle_before;
+  logic [2:0] channel_event;
+  logic [3:0] irq_pending;
+  logic [3:0] irq_next;
+  logic irq_enable;
+  logic bin_refused_last;
+  logic [9:0] status_word;
+
+  // DECODE
+  assign decode_local = decode_addr == ADDR_ID
+                     || decode_addr == ADDR_STATUS
+                     || decode_addr == ADDR_IRQ
+                     || decode_addr == ADDR_BIN;
+
+  // CHANNEL STATUS
+  hte_sync #(
+    .WIDTH(7)
+  ) u_status_sync (
+    .clk(hclk),
+    .rst(1'b0),
+    .d({status[9], status[6], status[4:0]}),
+    .q(status_seen)
+  );
+
+  always_comb begin
+    channel_status = '0;
+    if (!channel_in_reset) begin
+      channel_status[4:0] = status_seen[4:0];
+      channel_status[6] = status_seen[5];
+      channel_status[9] = status_seen[6];
+    end
+  end
+
+  // CHANNEL EVENTS
+  // Edges are taken one register after the synchronizer, so the channel
+  // reset, which also clears the toggles, is always seen first and its edges
+  // raise nothing.
+  hte_sync #(
+    .WIDTH(3)
+  ) u_toggle_sync (
+    .clk(hclk),
+    .rst(1'b0),
+    .d({refused_toggle, clear_done_toggle, step_done_toggle}),
+    .q(toggle_seen)
+  );
+
+  always_ff @(posedge hclk) begin
+    toggle_previous <= toggle_seen;
+    toggle_before <= toggle_previous;
+  end
+
+  assign channel_event = channel_in_reset ? '0 : toggle_previous ^ toggle_before;
+
+  // IRQ
+  always_comb begin
+    irq_next = irq_pending;
+    if (local_write && access_addr == ADDR_IRQ) begin
+      irq_next = irq_pending & ~wdata[3:0];
+    end
+    irq_next[IRQ_STEP_DONE] = irq_next[IRQ_STEP_DONE] | channel_event[0];
+    irq_next[IRQ_CLEAR_DONE] = irq_next[IRQ_CLEAR_DONE] | channel_event[1];
+    irq_next[IRQ_BIN_DONE] = irq_next[IRQ_BIN_DONE] | bin_done;
+    irq_next[IRQ_REFUSED] = irq_next[IRQ_REFUSED] | channel_event[2] | bin_refused;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      irq_pending <= '0;
+      irq <= 1'b0;
+    end else begin
+      irq_pending <= irq_next;
+      irq <= irq_enable && irq_pending != '0;
+    end
+  end
+
+  // CONFIG[2] COPY
+  // CONFIG lives in the channel domain, so its interrupt enable is copied
+  // from every write that the channel side answers OKAY. The copy follows the
+  // channel reset, not hresetn, as CONFIG itself does.
+  always_ff @(posedge hclk) begin
+    if (channel_in_reset) begin
+      irq_enable <= 1'b0;
+    end else if (channel_write_done && access_addr == ADDR_CONFIG) begin
+      irq_enable <= wdata[2];
+    end
+  end
+
+  // BIN
+  assign bin_request = local_write && access_addr == ADDR_BIN;
+  assign bin_request_value = wdata[0];
+  assign bin_busy = channel_in_reset
+                 || channel_status[STATUS_STEP_ACTIVE]
+                 || channel_status[STATUS_FLUSH_OR_CLEAR]
+                 || channel_status[STATUS_BITMAP_BUSY];
+
+  always_ff @(posedge hclk) begin
+    if (hrst || bin_request) begin
+      bin_refused_last <= 1'b0;
+    end else if (bin_refused) begin
+      bin_refused_last <= 1'b1;
+    end
+  end
+
+  // STATUS
+  always_comb begin
+    status_word = channel_status;
+    status_word[5] = channel_in_reset;
+    status_word[7] = bin_running;
+    status_word[8] = bin;
+    status_word[STATUS_REFUSED] = channel_status[STATUS_REFUSED] || bin_refused_last;
+  end
+
+  // READ
+  always_comb begin
+    case (access_addr)
+      ADDR_ID: local_rdata = ID_VALUE;
+      ADDR_STATUS: local_rdata = {22'd0, status_word};
+      ADDR_IRQ: local_rdata = {28'd0, irq_pending};
+      ADDR_BIN: local_rdata = {31'd0, bin};
+      default: local_rdata = '0;
+    endcase
+  end
+
+endmodule
