@@ -1,0 +1,131 @@
+# LOCATIONS
+PROJECT_ROOT := $(abspath .)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+TOOLS_DIR := $(PROJECT_ROOT)/tools
+BUILD_DIR := $(PROJECT_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+STAMP = $(PYTHON) $(FLOW_DIR)/stamp.py
+
+# Thread counts are pinned so that every run repeats exactly.
+NUM_CORES := 4
+
+include $(TOOLS_DIR)/tools.mk
+
+# LIBRARIES
+VT_TAGS := R L SL
+SLOW_LIBS := $(foreach vt,$(VT_TAGS),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)))
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Flops without a scan twin stay out of every netlist and every repair.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx*
+SYNTH_DONT_USE := $(DONT_USE_COMMON) SDF* ICGx*DC*
+FLOW_DONT_USE := $(DONT_USE_COMMON) ICG*
+
+# First stages of synchronizers stay off the chains.
+SCAN_EXCLUDE := sync_stage1
+
+# SOURCES
+RTL_COMMON = $(PROJECT_ROOT)/rtl/common/hte_pkg.sv $(filter-out %/hte_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)))
+hte_channel_RTL ?= $(RTL_COMMON) $(sort $(wildcard $(PROJECT_ROOT)/rtl/channel/*.sv))
+sabaean_hte_RTL ?= $(RTL_COMMON) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+hte_channel_SDC ?= $(PROJECT_ROOT)/constraints/hte_channel/func_hi.sdc
+sabaean_hte_SDC ?= $(PROJECT_ROOT)/constraints/sabaean_hte/func_hi.sdc
+ABSTRACT_SDC_DIR ?= $(PROJECT_ROOT)/constraints/hte_channel
+
+# PARTITION VIEWS FOR THE TOP
+PARTITION_ABSTRACT := $(BUILD_DIR)/hte_channel/abstract
+sabaean_hte_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_ABSTRACT)/hte_channel_slow.lib
+sabaean_hte_LEFS = $(SRAM_LEF) $(PARTITION_ABSTRACT)/hte_channel.lef
+sabaean_hte_FLOORPLAN_INPUTS = $(BUILD_DIR)/hte_channel/floorplan/floorplan.json
+hte_channel_MACRO_LIBS =
+hte_channel_LEFS =
+hte_channel_FLOORPLAN_INPUTS =
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES OF ONE LEVEL
+# $(1) level
+define LEVEL_RULES
+$(1)_BUILD := $(BUILD_DIR)/$(1)
+$(1)_RESULTS := $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
+$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
+	PROJECT_ROOT=$(PROJECT_ROOT) FLOW_DIR=$(FLOW_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" SDC_FILE=$$($(1)_SDC) SCAN_EXCLUDE="$(SCAN_EXCLUDE)" \
+	-o $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
+	-o $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.sdc
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1)
+synth-$(1): $(BUILD_DIR)/$(1)/synth.done
+floorplan-$(1): $(BUILD_DIR)/$(1)/floorplan.done
+place-$(1): $(BUILD_DIR)/$(1)/place.done
+abstract-$(1): $(BUILD_DIR)/$(1)/abstract.done
+
+$(BUILD_DIR)/$(1)/keys/synth.key: FORCE
+	@$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/scripts/check_sdc.tcl $$($(1)_MACRO_LIBS) \
+		"=$(SYNTH_DONT_USE)" "=$(SLOW_LIBS)"
+
+$(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/keys/synth.key
+	rm -rf $$($(1)_BUILD)/synth && mkdir -p $$($(1)_BUILD)/synth $$($(1)_RESULTS)
+	DESIGN_NAME=$(1) NUM_CORES=$(NUM_CORES) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $$($(1)_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_INCLUDE_DIR=$(PROJECT_ROOT)/rtl/common SYNTH_RTL_FILES="$$($(1)_RTL)" \
+	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_OUT_DIR=$$($(1)_BUILD)/synth SYNTH_NETLIST=$$($(1)_BUILD)/synth/$(1).v \
+	$(SYNTH_CMD) > $$($(1)_BUILD)/synth/synth.log 2>&1 || (tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1)
+	cmp -s $$($(1)_BUILD)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v || cp $$($(1)_BUILD)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
+	cmp -s $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc || cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+	for sdc in $$(wildcard $(PROJECT_ROOT)/constraints/$(1)/func_*.sdc $(PROJECT_ROOT)/constraints/$(1)/scan_*.sdc) $$($(1)_SDC); do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_$$$$(basename $$$$sdc .sdc) \
+	    CHECK_SDC=$$$$sdc || exit 1; \
+	done
+	touch $$@
+
+$(BUILD_DIR)/$(1)/keys/floorplan.key: FORCE
+	@$(STAMP) $$@ $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/pdn.tcl \
+		$(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/check_floorplan.tcl $$($(1)_FLOORPLAN_INPUTS) \
+		"=$(FLOW_DONT_USE)" "=$(SCAN_EXCLUDE)"
+
+$(BUILD_DIR)/$(1)/floorplan.done: $(BUILD_DIR)/$(1)/synth.done $(BUILD_DIR)/$(1)/keys/floorplan.key
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --level $(1) --netlist $$($(1)_BUILD)/synth/$(1).v \
+		--lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_LEFS) --scan-exclude $(SCAN_EXCLUDE) --out $$($(1)_BUILD)/floorplan \
+		$$(if $$($(1)_FLOORPLAN_INPUTS),--partition $$($(1)_FLOORPLAN_INPUTS))
+	$$($(1)_ORFS) do-floorplan
+	touch $$@
+
+$(BUILD_DIR)/$(1)/keys/place.key: FORCE
+	@$(STAMP) $$@ $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scripts/scan_stitch.tcl \
+		$(FLOW_DIR)/scripts/check_placed.tcl $(FLOW_DIR)/scripts/write_placed.tcl
+
+$(BUILD_DIR)/$(1)/global_place.done: $(BUILD_DIR)/$(1)/floorplan.done $(BUILD_DIR)/$(1)/keys/place.key
+	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $$@
+
+$(BUILD_DIR)/$(1)/place.done: $(BUILD_DIR)/$(1)/global_place.done
+	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $$@
+
+# The views are written from the func_hi constraints without their driving cells.
+$(BUILD_DIR)/$(1)/keys/abstract.key: FORCE
+	@$(STAMP) $$@ $(FLOW_DIR)/scripts/abstract.tcl $$($(1)_SDC)
+
+$(BUILD_DIR)/$(1)/abstract.done: $(BUILD_DIR)/$(1)/place.done $(BUILD_DIR)/$(1)/keys/abstract.key
+	mkdir -p $$($(1)_BUILD)/abstract
+	grep -v set_driving_cell $$($(1)_SDC) > $$($(1)_BUILD)/abstract/abstract.sdc
+	for corner in slow fast; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	    CORNERS=$$$$corner ABSTRACT_DIR=$$($(1)_BUILD)/abstract ABSTRACT_SDC=$$($(1)_BUILD)/abstract/abstract.sdc \
+	    || exit 1; \
+	done
+	touch $$@
+endef
+
+$(eval $(call LEVEL_RULES,hte_channel))
+$(eval $(call LEVEL_RULES,sabaean_hte))

@@ -1,0 +1,16 @@
+# PARTITION VIEWS
+# One corner a session, as several loaded corners mix their delays in the written model.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model must not carry the clock's source latency.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) \
+  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
+if {$::env(CORNERS) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+}
