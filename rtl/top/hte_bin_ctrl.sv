@@ -39,6 +39,7 @@ module hte_bin_ctrl (
   logic [8:0] sel_ack_seen;
   logic [1:0] root_enabled_seen;
   logic all_selected;
+  logic test_mode_seen;
   logic advance;
 
   // ENGINE RESET RELEASE
@@ -82,10 +83,24 @@ module hte_bin_ctrl (
   assign all_selected = sel_ack_seen == {9{bin}};
   assign running = state != IDLE;
 
-  // SEQUENCE
+  // SCAN MODES
   // The sequence stands still in the scan modes, where its inputs follow the
-  // shifted chains and its own flops are not on a chain.
-  assign advance = !test_mode;
+  // shifted chains and its own flops are not on a chain. test_mode also
+  // switches this clock to scan_clk, so it is taken through a synchronizer
+  // to keep the mode change and the clock change apart.
+  hte_ctrl_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_test_mode_sync (
+    .clk(hclk),
+    .rst_n(ctrl_rst_n),
+    .d(test_mode),
+    .q(test_mode_seen)
+  );
+
+  assign advance = !test_mode_seen;
+
+  // SEQUENCE
 
   always_ff @(posedge hclk or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
