@@ -4,6 +4,7 @@ module tb_top_ctl;
   localparam int HI_HALF = 455;             // ps
   localparam int LO_HALF = 625;
   localparam int HCLK_HALF = 1250;
+  localparam int SCAN_HALF = 5000;
   localparam int DRIVE = 200;               // bench outputs change this long after hclk rises
   localparam int SHORTEST_PULSE = 454;      // half a clk_hi period, rounded down
 
@@ -19,6 +20,7 @@ module tb_top_ctl;
   logic clk_hi = 1'b0;
   logic clk_lo = 1'b0;
   logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
   logic test_mode = 1'b0;
@@ -26,6 +28,7 @@ module tb_top_ctl;
   always #(HI_HALF) clk_hi = !clk_hi;
   always #(LO_HALF) clk_lo = !clk_lo;
   always #(HCLK_HALF) hclk = !hclk;
+  always #(SCAN_HALF) scan_clk = !scan_clk;
 
   // AHB-LITE
   logic hsel = 1'b0;
@@ -96,7 +99,7 @@ module tb_top_ctl;
 
   hte_hclk_bypass u_hclk_bypass (
     .hclk(hclk),
-    .scan_clk(1'b0),
+    .scan_clk(scan_clk),
     .test_mode(test_mode),
     .clk_out(host_clk)
   );
@@ -816,7 +819,9 @@ module tb_top_ctl;
   endtask
 
   task automatic test_engine_reset_from_lo();
-    test_bin_switch(1'b1);
+    if (!bin) begin
+      test_bin_switch(1'b1);
+    end
     engine_started = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -830,6 +835,33 @@ module tb_top_ctl;
     hclk_cycles(20);
     check(root_enable == 2'b01 && root_enabled == 2'b01 && sel_ack == 9'd0, "after the engine reset only the clk_hi root is open");
     test_channel_traffic(8);
+  endtask
+
+  // Shifted chains can present any value to the bin control; a BIN request
+  // held on for the whole shift must leave the bin and the roots as they are.
+  logic bin_before_scan;
+
+  task automatic test_scan_shift();
+    logic current_bin;
+    current_bin = bin;
+    bin_before_scan = bin;
+    engine_started = 1'b0;
+    test_mode = 1'b1;
+    repeat (3) @(posedge scan_clk);
+    force u_bin_ctrl.request = 1'b1;
+    force u_bin_ctrl.request_value = !bin_before_scan;
+    force u_bin_ctrl.busy = 1'b0;
+    repeat (20) @(posedge scan_clk);
+    check(bin == current_bin && root_enable[current_bin] && !root_enable[!current_bin] && !bin_running, "the scan modes leave the bin and the roots");
+    release u_bin_ctrl.request;
+    release u_bin_ctrl.request_value;
+    release u_bin_ctrl.busy;
+    repeat (3) @(posedge scan_clk);
+    test_mode = 1'b0;
+    hclk_cycles(4);
+    engine_started = 1'b1;
+    check(bin == current_bin && !bin_running, "the bin control is idle after the scan modes");
+    test_bin_switch(!current_bin);
   endtask
 
   initial begin
@@ -857,6 +889,8 @@ module tb_top_ctl;
     test_channel_reset_alone();
     $display("%0t ps: both ranges", $time);
     test_both_ranges();
+    $display("%0t ps: scan shift", $time);
+    test_scan_shift();
     $display("%0t ps: engine reset from clk_lo", $time);
     test_engine_reset_from_lo();
     check(executed_in_hold == 0, "no transfer ran on the channel side while held");
