@@ -1,0 +1,439 @@
+// Command generator: program sequencing, row planning, credits and the broadcast stream words.
+module gen_engine
+  import hte_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // STEP CONTROL, toggles from the free-running side
+  input  logic start_toggle,
+  input  logic stop_toggle,
+  output logic start_echo,
+  output logic started,
+  input  logic running_program,
+  input  logic [PCS-1:0] pc_mask,
+  input  logic [3:0][51:0] ranges,
+  input  logic fail_stop,
+  output logic busy,
+  output logic credits_back,
+  output logic program_error,
+  output logic [31:0] step_columns,
+
+  // HOST ACCESS TO A PROGRAM
+  input  logic access_toggle,
+  input  logic access_to_program,
+  input  logic access_program,
+  input  logic [7:0] access_word,
+  input  logic access_high,
+  input  logic access_write,
+  input  logic [31:0] access_wdata,
+  output logic access_done,
+  output logic [31:0] access_rdata,
+
+  // STREAM
+  output logic row_out_valid,
+  output stream_row_t row_out,
+  output logic col_out_valid,
+  output stream_col_t col_out,
+  output logic [PCS-1:0] pc_enable,
+  input  logic [PCS-1:0] row_credit,
+  input  logic [PCS-1:0] col_credit,
+  input  logic [PCS-1:0] maint_req,
+  input  logic [PCS-1:0] maint_ack
+);
+
+  localparam int PRIME_CYCLES = 40;  // longest wait for the row planner's lead before columns begin
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RUN,
+    PAUSE_DRAIN,
+    PAUSE_CLOSE,
+    PAUSE_WAIT,
+    END_DRAIN,
+    END_CLOSE
+  } engine_state_t;
+
+  engine_state_t state;
+  logic start_seen;
+  logic stop_seen;
+  logic access_seen;
+  logic start_now;
+  logic stop_request;
+  logic stopping;
+  logic [SEQ_W-1:0] col_seq;
+  logic [PCS-1:0] maint_req_last;
+  logic [PCS-1:0] maint_pending;
+  logic maint_open;
+  logic priming;
+  logic [5:0] prime_count;
+
+  // column walker
+  logic cw_fetch_req;
+  logic [7:0] cw_fetch_addr;
+  logic cw_fetch_grant;
+  logic cw_valid;
+  logic [SID_W-1:0] cw_sid;
+  logic [BANK_W-1:0] cw_bank;
+  logic [ROW_W-1:0] cw_row;
+  logic [COL_W-1:0] cw_col;
+  logic cw_two_ops;
+  logic cw_op_first;
+  logic cw_op_write;
+  logic [PATTERN_W-1:0] cw_op_pattern;
+  logic cw_op_invert;
+  logic cw_finished;
+  logic cw_error;
+
+  // row walker
+  logic rw_fetch_req;
+  logic [7:0] rw_fetch_addr;
+  logic rw_fetch_grant;
+  logic rw_valid;
+  logic [SID_W-1:0] rw_sid;
+  logic [BANK_W-1:0] rw_bank;
+  logic [ROW_W-1:0] rw_row;
+  logic rw_two_ops;
+  logic rw_take;
+
+  logic [63:36] fetch_data;
+  logic walkers_cancel;
+  logic planner_clear;
+  logic close_all;
+  logic planner_row_valid;
+  stream_row_t planner_row_word;
+  logic address_ready;
+  logic address_issued;
+  logic lead_ready;
+  logic rows_pending;
+  logic col_credit_ok;
+  logic row_credit_ok;
+  logic col_credits_back;
+  logic row_credits_back;
+  logic col_allowed;
+  logic col_issue;
+  logic prea_now;
+  logic row_taken;
+  logic access_start;
+  stream_row_t prea_word;
+
+  // COMMANDS FROM STEP CONTROL
+  assign start_now = start_seen != start_toggle;
+  assign access_start = access_seen != access_toggle && access_to_program;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_seen <= 1'b0;
+      stop_seen <= 1'b0;
+      access_seen <= 1'b0;
+      stop_request <= 1'b0;
+    end else begin
+      start_seen <= start_toggle;
+      stop_seen <= stop_toggle;
+      access_seen <= access_toggle;
+      if (start_now) begin
+        stop_request <= 1'b0;
+      end else if (stop_seen != stop_toggle && state != IDLE) begin
+        stop_request <= 1'b1;
+      end
+    end
+  end
+
+  assign start_echo = start_seen;
+  assign started = start_now;
+  assign stopping = stop_request | fail_stop;
+
+  // PROGRAMS
+  gen_program u_program (
+    .clk(clk),
+    .rst(rst),
+    .running(state != IDLE),
+    .running_program(running_program),
+    .column_req(cw_fetch_req),
+    .column_addr(cw_fetch_addr),
+    .column_grant(cw_fetch_grant),
+    .row_req(rw_fetch_req),
+    .row_addr(rw_fetch_addr),
+    .row_grant(rw_fetch_grant),
+    .fetch_data(fetch_data),
+    .access_start(access_start),
+    .access_program(access_program),
+    .access_word(access_word),
+    .access_high(access_high),
+    .access_write(access_write),
+    .access_wdata(access_wdata),
+    .access_done(access_done),
+    .access_rdata(access_rdata)
+  );
+
+  // WALKERS
+  // Both walkers run the same program. The row walker runs ahead and opens rows, and the column walker follows it.
+  gen_walker #(
+    .COLUMN_SIDE(1'b1)
+  ) u_column_walker (
+    .clk(clk),
+    .rst(rst),
+    .start(start_now),
+    .cancel(walkers_cancel),
+    .fetch_req(cw_fetch_req),
+    .fetch_addr(cw_fetch_addr),
+    .fetch_grant(cw_fetch_grant),
+    .fetch_data(fetch_data),
+    .ranges(ranges),
+    .addr_valid(cw_valid),
+    .sid(cw_sid),
+    .bank(cw_bank),
+    .row(cw_row),
+    .col(cw_col),
+    .two_ops(cw_two_ops),
+    .op_first(cw_op_first),
+    .op_write(cw_op_write),
+    .op_pattern(cw_op_pattern),
+    .op_invert(cw_op_invert),
+    .advance(col_issue),
+    .finished(cw_finished),
+    .program_error(cw_error)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  gen_walker #(
+    .COLUMN_SIDE(1'b0)
+  ) u_row_walker (
+    .clk(clk),
+    .rst(rst),
+    .start(start_now),
+    .cancel(walkers_cancel),
+    .fetch_req(rw_fetch_req),
+    .fetch_addr(rw_fetch_addr),
+    .fetch_grant(rw_fetch_grant),
+    .fetch_data(fetch_data),
+    .ranges(ranges),
+    .addr_valid(rw_valid),
+    .sid(rw_sid),
+    .bank(rw_bank),
+    .row(rw_row),
+    .col(),
+    .two_ops(rw_two_ops),
+    .op_first(),
+    .op_write(),
+    .op_pattern(),
+    .op_invert(),
+    .advance(rw_take),
+    .finished(),
+    .program_error()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ROW PLANNING
+  assign planner_clear = start_now | walkers_cancel;
+
+  gen_row_planner u_planner (
+    .clk(clk),
+    .rst(rst),
+    .clear(planner_clear),
+    .close_all(close_all),
+    .freeze(state != RUN),
+    .walk_valid(rw_valid),
+    .walk_sid(rw_sid),
+    .walk_bank(rw_bank),
+    .walk_row(rw_row),
+    .walk_two_ops(rw_two_ops),
+    .walk_take(rw_take),
+    .credit_ok(row_credit_ok),
+    .row_valid(planner_row_valid),
+    .row_word(planner_row_word),
+    .rows_pending(rows_pending),
+    .address_issued(address_issued),
+    .address_ready(address_ready),
+    .lead_ready(lead_ready)
+  );
+
+  // CREDITS
+  gen_credits u_row_credits (
+    .clk(clk),
+    .rst(rst),
+    .refill(start_now),
+    .enabled(pc_enable),
+    .returned(row_credit),
+    .taken(row_taken),
+    .ok(row_credit_ok),
+    .all_back(row_credits_back)
+  );
+
+  gen_credits u_col_credits (
+    .clk(clk),
+    .rst(rst),
+    .refill(start_now),
+    .enabled(pc_enable),
+    .returned(col_credit),
+    .taken(col_issue),
+    .ok(col_credit_ok),
+    .all_back(col_credits_back)
+  );
+
+  assign credits_back = row_credits_back & col_credits_back;
+
+  // ISSUE
+  // Columns begin only once the row planner has a lead, or after a bounded wait, so that ACTs run ahead of
+  // their columns. While a step ends, the column walker only finishes the address it has started, so a stop
+  // lands between addresses.
+  assign col_allowed = (state == RUN && !priming) || state == PAUSE_DRAIN || (state == END_DRAIN && !cw_op_first);
+  assign col_issue = col_allowed & cw_valid & address_ready & col_credit_ok;
+  assign address_issued = col_issue & (~cw_two_ops | ~cw_op_first);
+  assign prea_now = (state == PAUSE_CLOSE || state == END_CLOSE) && !rows_pending && row_credit_ok;
+  assign close_all = prea_now;
+  assign row_taken = planner_row_valid | prea_now;
+  assign walkers_cancel = state == END_CLOSE && prea_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      priming <= 1'b0;
+      prime_count <= '0;
+    end else if (start_now || (state == PAUSE_WAIT && !maint_open && !stopping && !cw_finished)) begin
+      priming <= 1'b1;
+      prime_count <= 6'(PRIME_CYCLES);
+    end else if (priming) begin
+      prime_count <= prime_count - 6'd1;
+      if (lead_ready || prime_count == '0) begin
+        priming <= 1'b0;
+      end
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_now) begin
+            state <= RUN;
+          end
+        end
+
+        RUN: begin
+          if (stopping || cw_finished) begin
+            state <= END_DRAIN;
+          end else if (maint_open) begin
+            state <= PAUSE_DRAIN;
+          end
+        end
+
+        PAUSE_DRAIN: begin
+          if (stopping || cw_finished) begin
+            state <= END_DRAIN;
+          end else if (!address_ready) begin
+            state <= PAUSE_CLOSE;
+          end
+        end
+
+        PAUSE_CLOSE: begin
+          if (prea_now) begin
+            state <= PAUSE_WAIT;
+          end
+        end
+
+        PAUSE_WAIT: begin
+          if (stopping || cw_finished) begin
+            state <= END_DRAIN;
+          end else if (!maint_open) begin
+            state <= RUN;
+          end
+        end
+
+        END_DRAIN: begin
+          if (!(cw_valid && !cw_op_first)) begin
+            state <= END_CLOSE;
+          end
+        end
+
+        END_CLOSE: begin
+          if (prea_now) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // MAINTENANCE
+  // A request counts from its rising edge until that PC acknowledges, so a level that outlives its acknowledgement asks nothing more.
+  always_ff @(posedge clk) begin
+    if (rst || start_now) begin
+      maint_req_last <= '0;
+      maint_pending <= '0;
+    end else begin
+      maint_req_last <= maint_req;
+      maint_pending <= (maint_pending | (maint_req & ~maint_req_last & pc_enable)) & ~maint_ack;
+    end
+  end
+
+  assign maint_open = maint_pending != '0;
+
+  // STREAM WORDS
+  always_comb begin
+    prea_word = '0;
+    prea_word.op = ROW_PREA;
+    prea_word.last_col_seq = col_seq - SEQ_W'(1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_out_valid <= 1'b0;
+      col_out_valid <= 1'b0;
+      row_out <= '0;
+      col_out <= '0;
+      pc_enable <= '0;
+    end else begin
+      row_out_valid <= row_taken;
+      col_out_valid <= col_issue;
+      if (row_taken) begin
+        row_out <= prea_now ? prea_word : planner_row_word;
+      end
+      if (col_issue) begin
+        col_out.op <= cw_op_write ? COL_WR : COL_RD;
+        col_out.sid <= cw_sid;
+        col_out.bank <= cw_bank;
+        col_out.row <= cw_row;
+        col_out.col <= cw_col;
+        col_out.pattern <= cw_op_pattern;
+        col_out.invert <= cw_op_invert;
+        col_out.seq <= col_seq;
+      end
+      if (start_now) begin
+        pc_enable <= pc_mask;
+      end
+    end
+  end
+
+  // COUNTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col_seq <= '0;
+      step_columns <= '0;
+      program_error <= 1'b0;
+    end else if (start_now) begin
+      col_seq <= '0;
+      step_columns <= '0;
+      program_error <= 1'b0;
+    end else begin
+      if (col_issue) begin
+        col_seq <= col_seq + SEQ_W'(1);
+      end
+      if (col_issue && pc_enable[0]) begin
+        step_columns <= step_columns + 32'd1;
+      end
+      if (cw_error) begin
+        program_error <= 1'b1;
+      end
+    end
+  end
+
+  assign busy = state != IDLE || row_out_valid || col_out_valid || maint_open;
+
+endmodule

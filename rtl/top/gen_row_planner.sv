@@ -1,0 +1,264 @@
+// Row commands ahead of the columns: open-row table, PRE and ACT per address, and the window of addresses not yet sent.
+module gen_row_planner
+  import hte_pkg::*;
+#(
+  parameter int LOOKAHEAD = 32,      // addresses whose rows may be opened ahead of their columns
+  parameter int PRIME_DEPTH = 24,    // lead at which a new run of columns may begin
+  parameter int ROW_FIFO_DEPTH = 8
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic clear,
+  input  logic close_all,            // a PREA leaves this cycle
+  input  logic freeze,
+
+  // ROW WALKER
+  input  logic walk_valid,
+  input  logic [SID_W-1:0] walk_sid,
+  input  logic [BANK_W-1:0] walk_bank,
+  input  logic [ROW_W-1:0] walk_row,
+  input  logic walk_two_ops,
+  output logic walk_take,
+
+  // ROW STREAM
+  input  logic credit_ok,
+  output logic row_valid,
+  output stream_row_t row_word,
+  output logic rows_pending,
+
+  // COLUMN SIDE
+  input  logic address_issued,       // the last operation of the oldest address has been sent
+  output logic address_ready,        // the oldest address not yet sent has its row commands queued
+  output logic lead_ready
+);
+
+  localparam int BANK_IDS = 1 << (SID_W + BANK_W);
+  localparam int ID_W = SID_W + BANK_W;
+  localparam int POINTER_W = $clog2(LOOKAHEAD);
+  localparam int FIFO_POINTER_W = $clog2(ROW_FIFO_DEPTH);
+
+  // OPEN-ROW TABLE
+  logic [BANK_IDS-1:0] bank_open;
+  logic [ROW_W-1:0] bank_row [BANK_IDS];
+  logic [SEQ_W-1:0] bank_last [BANK_IDS];   // sequence number of the last column to the open row
+
+  // LOOKUP STAGE
+  logic lookup_valid;
+  logic [ID_W-1:0] lookup_id;
+  logic [ROW_W-1:0] lookup_row;
+  logic [SEQ_W-1:0] lookup_last;
+  logic lookup_open;
+  logic [ROW_W-1:0] lookup_open_row;
+  logic [SEQ_W-1:0] lookup_open_last;
+  logic lookup_pending;              // the open state comes from an address still in the emit stage
+
+  // EMIT STAGE
+  logic emit_valid;
+  logic [ID_W-1:0] emit_id;
+  logic [ROW_W-1:0] emit_row;
+  logic [SEQ_W-1:0] emit_last;
+  logic emit_open;
+  logic emit_row_match;
+  logic [ROW_W-1:0] emit_open_row;
+  logic [SEQ_W-1:0] emit_open_last;
+  logic emit_blocked;                // the bank's last column has not been sent yet
+
+  // WINDOW OF ADDRESSES NOT YET SENT
+  logic [ID_W-1:0] window_id [LOOKAHEAD];
+  logic [LOOKAHEAD-1:0] window_valid;
+  logic [POINTER_W-1:0] window_write;
+  logic [POINTER_W-1:0] window_read;
+  logic [POINTER_W:0] window_count;
+
+  // ROW WORDS WAITING FOR CREDITS
+  stream_row_t fifo_word [ROW_FIFO_DEPTH];
+  logic [FIFO_POINTER_W-1:0] fifo_write;
+  logic [FIFO_POINTER_W-1:0] fifo_read;
+  logic [FIFO_POINTER_W:0] fifo_count;
+  logic fifo_room;
+  stream_row_t pre_word;
+  stream_row_t act_word;
+
+  logic [SEQ_W-1:0] walk_seq;
+  logic [ID_W-1:0] walk_id;
+  logic forward_lookup;
+  logic forward_emit;
+  logic need_pre;
+  logic need_act;
+  logic emit_done;
+  logic emit_take;
+  logic lookup_move;
+  logic window_full;
+  logic [ID_W-1:0] blocked_id;
+  logic blocked_hit;
+
+  assign walk_id = {walk_sid, walk_bank};
+
+  // EMIT DECISION
+  // An address takes one cycle whatever row commands it needs, and they wait in a small queue for
+  // credits, so the planner keeps its lead over the columns through row changes.
+  assign need_pre = emit_open & ~emit_row_match;
+  assign need_act = ~emit_open | ~emit_row_match;
+  assign window_full = window_count == (POINTER_W + 1)'(LOOKAHEAD);
+  assign fifo_room = fifo_count <= (FIFO_POINTER_W + 1)'(ROW_FIFO_DEPTH - 2);
+  assign emit_done = emit_valid & ~freeze & ~window_full & fifo_room & ~(need_pre & emit_blocked);
+  assign emit_take = ~emit_valid | emit_done;
+  assign lookup_move = lookup_valid & emit_take;
+  assign walk_take = walk_valid & (~lookup_valid | emit_take) & ~clear;
+
+  always_comb begin
+    pre_word.op = ROW_PRE;
+    pre_word.sid = emit_id[ID_W-1:BANK_W];
+    pre_word.bank = emit_id[BANK_W-1:0];
+    pre_word.row = emit_open_row;
+    pre_word.last_col_seq = emit_open_last;
+    act_word.op = ROW_ACT;
+    act_word.sid = emit_id[ID_W-1:BANK_W];
+    act_word.bank = emit_id[BANK_W-1:0];
+    act_word.row = emit_row;
+    act_word.last_col_seq = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (emit_done && need_pre) begin
+        fifo_word[fifo_write] <= pre_word;
+        fifo_word[fifo_write + FIFO_POINTER_W'(1)] <= act_word;
+        fifo_write <= fifo_write + FIFO_POINTER_W'(2);
+      end else if (emit_done && need_act) begin
+        fifo_word[fifo_write] <= act_word;
+        fifo_write <= fifo_write + FIFO_POINTER_W'(1);
+      end
+      if (row_valid) begin
+        fifo_read <= fifo_read + FIFO_POINTER_W'(1);
+      end
+      fifo_count <= fifo_count + (FIFO_POINTER_W + 1)'(emit_done & need_act) + (FIFO_POINTER_W + 1)'(emit_done & need_pre)
+                  - (FIFO_POINTER_W + 1)'(row_valid);
+    end
+  end
+
+  assign rows_pending = fifo_count != '0;
+  assign row_valid = rows_pending & credit_ok;
+  assign row_word = fifo_word[fifo_read];
+
+  // LOOKUP WITH FORWARDING
+  // Addresses in the two stages have not written the table yet, so the newer one wins over the older and both over the table.
+  assign forward_lookup = lookup_valid && lookup_id == walk_id;
+  assign forward_emit = emit_valid && emit_id == walk_id;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      lookup_valid <= 1'b0;
+      walk_seq <= '0;
+    end else begin
+      if (walk_take) begin
+        lookup_valid <= 1'b1;
+        lookup_id <= walk_id;
+        lookup_row <= walk_row;
+        lookup_last <= walk_seq + SEQ_W'(walk_two_ops);
+        walk_seq <= walk_seq + SEQ_W'(1) + SEQ_W'(walk_two_ops);
+        lookup_pending <= forward_lookup | (forward_emit & ~emit_done);
+        if (forward_lookup) begin
+          lookup_open <= 1'b1;
+          lookup_open_row <= lookup_row;
+          lookup_open_last <= lookup_last;
+        end else if (forward_emit) begin
+          lookup_open <= 1'b1;
+          lookup_open_row <= emit_row;
+          lookup_open_last <= emit_last;
+        end else begin
+          lookup_open <= bank_open[walk_id] & ~close_all;
+          lookup_open_row <= bank_row[walk_id];
+          lookup_open_last <= bank_last[walk_id];
+        end
+      end else begin
+        if (lookup_move) begin
+          lookup_valid <= 1'b0;
+        end
+        if (close_all) begin
+          lookup_open <= lookup_open & lookup_pending;
+        end
+      end
+    end
+  end
+
+  // EMIT STAGE
+  assign blocked_id = lookup_move ? lookup_id : emit_id;
+
+  always_comb begin
+    blocked_hit = 1'b0;
+    for (int index = 0; index < LOOKAHEAD; index++) begin
+      blocked_hit = blocked_hit | (window_valid[index] && window_id[index] == blocked_id);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      emit_valid <= 1'b0;
+    end else begin
+      emit_blocked <= blocked_hit | (lookup_move & emit_done & lookup_id == emit_id);
+      if (lookup_move) begin
+        emit_valid <= 1'b1;
+        emit_id <= lookup_id;
+        emit_row <= lookup_row;
+        emit_last <= lookup_last;
+        emit_open <= lookup_open & ~close_all;
+        emit_row_match <= lookup_open_row == lookup_row;
+        emit_open_row <= lookup_open_row;
+        emit_open_last <= lookup_open_last;
+      end else begin
+        if (emit_done) begin
+          emit_valid <= 1'b0;
+        end
+        if (close_all) begin
+          emit_open <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // TABLE UPDATE
+  always_ff @(posedge clk) begin
+    if (rst || clear || close_all) begin
+      bank_open <= '0;
+    end else if (emit_done) begin
+      bank_open[emit_id] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_done) begin
+      bank_row[emit_id] <= emit_row;
+      bank_last[emit_id] <= emit_last;
+    end
+  end
+
+  // WINDOW
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      window_valid <= '0;
+      window_write <= '0;
+      window_read <= '0;
+      window_count <= '0;
+    end else begin
+      if (emit_done) begin
+        window_id[window_write] <= emit_id;
+        window_valid[window_write] <= 1'b1;
+        window_write <= window_write + POINTER_W'(1);
+      end
+      if (address_issued) begin
+        window_valid[window_read] <= 1'b0;
+        window_read <= window_read + POINTER_W'(1);
+      end
+      window_count <= window_count + (POINTER_W + 1)'(emit_done) - (POINTER_W + 1)'(address_issued);
+    end
+  end
+
+  assign address_ready = window_count != '0;
+  assign lead_ready = window_count >= (POINTER_W + 1)'(PRIME_DEPTH);
+
+endmodule
