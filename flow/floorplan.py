@@ -17,6 +17,7 @@ PORT_STRIP = 4.0                # top port buffers between a long die edge and i
 WEST_STRIP = 35.0
 EAST_MARGIN = 4.0
 CENTRE_STRIP_MIN = 55.0
+TOP_UTILIZATION = 0.60          # of the top's free area; the centre strip grows to hold it
 SRAM_LOGIC_CHANNEL = 20.0       # shared logic channel between a facing pair of SRAMs
 SRAM_PAIR_GAP = 8.0
 COLUMNS = 4
@@ -43,6 +44,11 @@ GRID_M5 = {"width": 0.12, "spacing": 0.072, "pitch": 5.4}
 GRID_M6 = {"width": 0.288, "spacing": 0.096, "pitch": 5.4}
 GRID_M7 = {"width": 0.544, "spacing": 0.224, "pitch": 10.8}
 CHIP_M8_PITCH = 21.6            # feed points where a chip-level M8 grid crosses the top's M7 straps
+
+# SRAM INSTANCES
+# A column hub holds the bitmaps of its south partition's PCs, then its north partition's.
+PROGRAM_SRAM = r"u_program\."
+BITMAP_SRAM = r"g_hub\[(?P<column>\d+)\].*g_pc\[(?P<local>\d+)\]"
 
 SCAN_FLOPS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
@@ -218,19 +224,19 @@ def partition_plan(ports, instances, sizes, classes, site_height, scan_exclude):
 
 # TOP
 def classify_srams(instances, master):
+    """Program SRAMs, and bitmap SRAMs by PC from their column hub and local PC."""
     names = [name for cell, name in instances if cell == master]
-    program = sorted(name for name in names if re.search(r"prog", name))
-    bitmap = [name for name in names if name not in program]
-
-    def pc_index(name):
-        numbers = re.findall(r"\d+", name)
-        if not numbers:
-            sys.exit(f"floorplan: bitmap SRAM {name} has no PC index")
-        return int(numbers[-1])
-    bitmap.sort(key=pc_index)
-    if len(program) != 2 or [pc_index(name) for name in bitmap] != list(range(CHANNELS * PCS_PER_CHANNEL)):
-        sys.exit(f"floorplan: expected 2 program and 16 bitmap SRAMs, found {program} and {bitmap}")
-    return program, bitmap
+    program = sorted(name for name in names if re.search(PROGRAM_SRAM, name))
+    bitmap = {}
+    for name in names:
+        match = re.search(BITMAP_SRAM, name)
+        if match:
+            column, local = int(match.group("column")), int(match.group("local"))
+            channel = column + COLUMNS * (local // PCS_PER_CHANNEL)
+            bitmap[PCS_PER_CHANNEL * channel + local % PCS_PER_CHANNEL] = name
+    if len(program) != 2 or sorted(bitmap) != list(range(CHANNELS * PCS_PER_CHANNEL)) or len(names) != 18:
+        sys.exit(f"floorplan: expected 2 program and 16 bitmap SRAMs among {names}")
+    return program, [bitmap[pc] for pc in sorted(bitmap)]
 
 
 def top_plan(ports, instances, sizes, classes, site_height, partition, scan_exclude):
@@ -241,10 +247,13 @@ def top_plan(ports, instances, sizes, classes, site_height, partition, scan_excl
     row_pair = 2 * site_height
 
     channel = snap_down(CHANNEL_MAX, X_GRID)
-    centre = snap_up(max(CENTRE_STRIP_MIN, sram_height + 2 * 6.0), row_pair)
     strip = snap_up(PORT_STRIP, row_pair)
     width = snap_up(WEST_STRIP + COLUMNS * part_width + (COLUMNS - 1) * channel + EAST_MARGIN, X_GRID)
-    height = 2 * (strip + snap_up(part_height, row_pair)) + centre
+    rows_height = 2 * (strip + snap_up(part_height, row_pair))
+    blocked = CHANNELS * part_width * part_height + 18 * sram_width * sram_height
+    needed = (area + scan_extra) / TOP_UTILIZATION + blocked
+    centre = snap_up(max(CENTRE_STRIP_MIN, sram_height + 2 * 6.0, needed / width - rows_height), row_pair)
+    height = rows_height + centre
 
     # partitions
     macros = []
@@ -322,6 +331,7 @@ def top_plan(ports, instances, sizes, classes, site_height, partition, scan_excl
         "channel": channel,
         "port_strip": strip,
         "centre_strip": centre,
+        "utilization": round((area + scan_extra) / (width * height - blocked), 4),
         "pins": pins,
         "macros": macros,
         "layers": list(TOP_LAYERS),

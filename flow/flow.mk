@@ -76,11 +76,12 @@ $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/keys/synth.key
 	DESIGN_NAME=$(1) NUM_CORES=$(NUM_CORES) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
 	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $$($(1)_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_INCLUDE_DIR=$(PROJECT_ROOT)/rtl/common SYNTH_RTL_FILES="$$($(1)_RTL)" \
-	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff DESIGN_DIR=$(PROJECT_ROOT)/constraints \
 	SYNTH_OUT_DIR=$$($(1)_BUILD)/synth SYNTH_NETLIST=$$($(1)_BUILD)/synth/$(1).v \
 	$(SYNTH_CMD) > $$($(1)_BUILD)/synth/synth.log 2>&1 || (tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1)
 	cmp -s $$($(1)_BUILD)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v || cp $$($(1)_BUILD)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
-	cmp -s $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc || cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	echo "source $$($(1)_SDC)" > $$($(1)_BUILD)/synth/flow.sdc
+	cmp -s $$($(1)_BUILD)/synth/flow.sdc $$($(1)_RESULTS)/1_2_yosys.sdc || cp $$($(1)_BUILD)/synth/flow.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
 	for sdc in $$(wildcard $(PROJECT_ROOT)/constraints/$(1)/func_*.sdc $(PROJECT_ROOT)/constraints/$(1)/scan_*.sdc) $$($(1)_SDC); do \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_$$$$(basename $$$$sdc .sdc) \
@@ -106,26 +107,52 @@ $(BUILD_DIR)/$(1)/keys/place.key: FORCE
 
 $(BUILD_DIR)/$(1)/global_place.done: $(BUILD_DIR)/$(1)/floorplan.done $(BUILD_DIR)/$(1)/keys/place.key
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $$($(1)_RESULTS)/3_3_place_gp.def $$($(1)_BUILD)/global_placed.def
 	touch $$@
 
 $(BUILD_DIR)/$(1)/place.done: $(BUILD_DIR)/$(1)/global_place.done
 	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $$($(1)_RESULTS)/3_place.def $$($(1)_BUILD)/placed.def
 	touch $$@
 
-# The views are written from the func_hi constraints without their driving cells.
+.PHONY: check-placed-$(1)
+check-placed-$(1): $(BUILD_DIR)/$(1)/place.done
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_placed.py --def $$($(1)_BUILD)/placed.def \
+		--floorplan $$($(1)_BUILD)/floorplan/floorplan.json --config $(FLOW_DIR)/$(1)/config.mk
+
 $(BUILD_DIR)/$(1)/keys/abstract.key: FORCE
 	@$(STAMP) $$@ $(FLOW_DIR)/scripts/abstract.tcl $$($(1)_SDC)
 
 $(BUILD_DIR)/$(1)/abstract.done: $(BUILD_DIR)/$(1)/place.done $(BUILD_DIR)/$(1)/keys/abstract.key
 	mkdir -p $$($(1)_BUILD)/abstract
-	grep -v set_driving_cell $$($(1)_SDC) > $$($(1)_BUILD)/abstract/abstract.sdc
 	for corner in slow fast; do \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
-	    CORNERS=$$$$corner ABSTRACT_DIR=$$($(1)_BUILD)/abstract ABSTRACT_SDC=$$($(1)_BUILD)/abstract/abstract.sdc \
-	    || exit 1; \
+	    CORNERS=$$$$corner ABSTRACT_DIR=$$($(1)_BUILD)/abstract ABSTRACT_SDC=$$($(1)_SDC) || exit 1; \
 	done
 	touch $$@
 endef
 
 $(eval $(call LEVEL_RULES,hte_channel))
 $(eval $(call LEVEL_RULES,sabaean_hte))
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, held to the floorplan and scan targets.
+CHECK_CASES := $(PROJECT_ROOT)/tests/cases/check_placed
+.PHONY: ci-place check-placed-cases
+ci-place: $(BUILD_DIR)/hte_channel/global_place.done check-placed-cases
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_placed.py --def $(hte_channel_BUILD)/global_placed.def \
+		--floorplan $(hte_channel_BUILD)/floorplan/floorplan.json --config $(FLOW_DIR)/hte_channel/config.mk
+
+# Each bad case must fail, for the reason that it was written for.
+check-placed-cases:
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_placed.py --def $(CHECK_CASES)/good.def \
+		--floorplan $(CHECK_CASES)/floorplan.json --config $(CHECK_CASES)/good.mk > /dev/null
+	for case in dfi_north:"pin sides" broken_chain:"chains" grid_m7:"layers:"; do \
+	  ! $(PYTHON) $(PROJECT_ROOT)/scripts/check_placed.py --def $(CHECK_CASES)/$${case%%:*}.def \
+	    --floorplan $(CHECK_CASES)/floorplan.json --config $(CHECK_CASES)/good.mk | grep "^FAIL $${case#*:}" > /dev/null && \
+	  { echo "check_placed passed the bad case $${case%%:*}"; exit 1; }; \
+	done; \
+	! $(PYTHON) $(PROJECT_ROOT)/scripts/check_placed.py --def $(CHECK_CASES)/good.def \
+	  --floorplan $(CHECK_CASES)/floorplan.json --config $(CHECK_CASES)/layers_m7.mk | grep "^FAIL routing layers" > /dev/null && \
+	  { echo "check_placed passed the bad setting layers_m7"; exit 1; }; \
+	echo "check_placed: every bad case fails"

@@ -3,6 +3,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
+# The constraints leave out their driving cells, which the model would count into every arc.
+set ::abstract_views 1
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -93,6 +93,9 @@ if {[llength $partitions] == 0} {
     $scan_in disconnect
     $scan_in connect [port_net $block "scan_in\[$chain\]"]
     set scan_out [$partition findITerm "scan_out\[$local\]"]
+    if {[$scan_out getNet] eq "NULL"} {
+      $scan_out connect [odb::dbNet_create $block "scan_link_$chain"]
+    }
     lappend feeds [list [lindex [center $partition] 0] $chain [$scan_out getNet]]
   }
   set slice 0
