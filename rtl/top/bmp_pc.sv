@@ -56,6 +56,7 @@ module bmp_pc
   logic [63:0] sram_rdata;           // bits above the lanes are written as zero and never read
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0] stored;
+  logic overflow_carry;              // the high byte follows the low byte one cycle later
 
   // MERGE BUFFER
   bmp_merge #(
@@ -169,8 +170,15 @@ module bmp_pc
   always_ff @(posedge clk) begin
     if (rst || clear_start) begin
       overflow <= '0;
-    end else if (dropped && overflow != 16'hFFFF) begin
-      overflow <= overflow + 16'd1;
+      overflow_carry <= 1'b0;
+    end else begin
+      overflow_carry <= dropped && overflow[7:0] == 8'hFF && overflow[15:8] != 8'hFF;
+      if (dropped && overflow != 16'hFFFF) begin
+        overflow[7:0] <= overflow[7:0] + 8'd1;
+      end
+      if (overflow_carry) begin
+        overflow[15:8] <= overflow[15:8] + 8'd1;
+      end
     end
   end
 

@@ -62,11 +62,14 @@ module gen_engine
   logic stop_request;
   logic stopping;
   logic [SEQ_W-1:0] col_seq;
+  logic [SEQ_W-1:0] col_last;          // sequence number of the last column sent
   logic [PCS-1:0] maint_req_last;
   logic [PCS-1:0] maint_pending;
   logic maint_open;
   logic priming;
   logic [5:0] prime_count;
+  logic col_seq_wrap;                // the sequence numbers wrapped this cycle
+  logic [15:0] col_seq_wraps;
 
   // column walker
   logic cw_fetch_req;
@@ -379,7 +382,7 @@ module gen_engine
   always_comb begin
     prea_word = '0;
     prea_word.op = ROW_PREA;
-    prea_word.last_col_seq = col_seq - SEQ_W'(1);
+    prea_word.last_col_seq = col_last;
   end
 
   always_ff @(posedge clk) begin
@@ -412,27 +415,53 @@ module gen_engine
   end
 
   // COUNTS
+  /* verilator lint_off PINCONNECTEMPTY */
+  gen_seq_counter #(
+    .START(16'h0000)
+  ) u_col_seq (
+    .clk(clk),
+    .restart(rst | start_now),
+    .step({1'b0, col_issue}),
+    .value(col_seq),
+    .next_value()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // A PREA before any column carries 0xFFFF, the number before the first.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      col_seq <= '0;
-      step_columns <= '0;
-      program_error <= 1'b0;
-    end else if (start_now) begin
-      col_seq <= '0;
-      step_columns <= '0;
+    if (rst || start_now) begin
+      col_last <= 16'hFFFF;
+    end else if (col_issue) begin
+      col_last <= col_seq;
+    end
+  end
+
+  // The step's column count is the wrap count above the sequence number.
+  always_ff @(posedge clk) begin
+    if (rst || start_now) begin
+      col_seq_wrap <= 1'b0;
       program_error <= 1'b0;
     end else begin
-      if (col_issue) begin
-        col_seq <= col_seq + SEQ_W'(1);
-      end
-      if (col_issue && pc_enable[0]) begin
-        step_columns <= step_columns + 32'd1;
-      end
+      col_seq_wrap <= col_issue && col_seq == 16'hFFFF;
       if (cw_error) begin
         program_error <= 1'b1;
       end
     end
   end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  gen_seq_counter #(
+    .START(16'h0000)
+  ) u_col_seq_wraps (
+    .clk(clk),
+    .restart(rst | start_now),
+    .step({1'b0, col_seq_wrap}),
+    .value(col_seq_wraps),
+    .next_value()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign step_columns = pc_enable[0] ? {col_seq_wraps, col_seq} : 32'd0;
 
   assign busy = state != IDLE || row_out_valid || col_out_valid || maint_open;
 

@@ -79,7 +79,7 @@ module gen_row_planner
   stream_row_t pre_word;
   stream_row_t act_word;
 
-  logic [SEQ_W-1:0] walk_seq;
+  logic [SEQ_W-1:0] walk_last;        // sequence number of the last column of the address now taken
   logic [ID_W-1:0] walk_id;
   logic forward_lookup;
   logic forward_emit;
@@ -150,17 +150,27 @@ module gen_row_planner
   assign forward_lookup = lookup_valid && lookup_id == walk_id;
   assign forward_emit = emit_valid && emit_id == walk_id;
 
+  /* verilator lint_off PINCONNECTEMPTY */
+  gen_seq_counter #(
+    .START(16'hFFFF)
+  ) u_walk_seq (
+    .clk(clk),
+    .restart(rst | clear),
+    .step(walk_take ? {walk_two_ops, ~walk_two_ops} : 2'd0),
+    .value(),
+    .next_value(walk_last)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       lookup_valid <= 1'b0;
-      walk_seq <= '0;
     end else begin
       if (walk_take) begin
         lookup_valid <= 1'b1;
         lookup_id <= walk_id;
         lookup_row <= walk_row;
-        lookup_last <= walk_seq + SEQ_W'(walk_two_ops);
-        walk_seq <= walk_seq + SEQ_W'(1) + SEQ_W'(walk_two_ops);
+        lookup_last <= walk_last;
         lookup_pending <= forward_lookup | (forward_emit & ~emit_done);
         if (forward_lookup) begin
           lookup_open <= 1'b1;

@@ -57,8 +57,10 @@ module gen_walker
   logic [63:36] instruction;
   logic loop_active;
   logic [7:0] loop_owner;
-  logic [15:0] loop_remaining;
-  logic [15:0] wait_count;
+  logic [7:0] loop_remaining_high;   // counters are split in bytes to keep the borrow chain short
+  logic [7:0] loop_remaining_low;
+  logic [7:0] wait_high;
+  logic [7:0] wait_low;
   logic [1:0] element_order;
   logic [4:0] op0_code;              // {write, pattern, invert}
   logic [4:0] op1_code;
@@ -229,8 +231,13 @@ module gen_walker
                 state <= DONE;
                 program_error <= 1'b1;
               end else if (loop_active) begin
-                loop_remaining <= loop_remaining - 16'd1;
-                if (loop_remaining == 16'd1) begin
+                if (loop_remaining_low != '0) begin
+                  loop_remaining_low <= loop_remaining_low - 8'd1;
+                end else begin
+                  loop_remaining_low <= 8'hFF;
+                  loop_remaining_high <= loop_remaining_high - 8'd1;
+                end
+                if (loop_remaining_high == '0 && loop_remaining_low == 8'd1) begin
                   loop_active <= 1'b0;
                   pc <= pc + 8'd1;
                 end else begin
@@ -241,7 +248,8 @@ module gen_walker
               end else begin
                 loop_active <= 1'b1;
                 loop_owner <= pc;
-                loop_remaining <= instruction[51:36];
+                loop_remaining_high <= instruction[51:44];
+                loop_remaining_low <= instruction[43:36];
                 pc <= instruction[59:52];
               end
             end
@@ -249,7 +257,8 @@ module gen_walker
             OPCODE_WAIT: begin
               if (COLUMN_SIDE && instruction[59:44] != '0) begin
                 state <= WAITING;
-                wait_count <= instruction[59:44];
+                wait_high <= instruction[59:52];
+                wait_low <= instruction[51:44];
               end else begin
                 pc <= pc + 8'd1;
               end
@@ -273,8 +282,13 @@ module gen_walker
         end
 
         WAITING: begin
-          wait_count <= wait_count - 16'd1;
-          if (wait_count == 16'd1) begin
+          if (wait_low != '0) begin
+            wait_low <= wait_low - 8'd1;
+          end else begin
+            wait_low <= 8'hFF;
+            wait_high <= wait_high - 8'd1;
+          end
+          if (wait_high == '0 && wait_low == 8'd1) begin
             state <= FETCH;
             pc <= pc + 8'd1;
           end

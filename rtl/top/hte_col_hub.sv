@@ -101,6 +101,8 @@ module hte_col_hub
   logic access_seen;
   logic access_here;
   logic [1:0] access_local;
+  logic [3:0] clear_start;
+  logic [3:0] access_start;
   logic [3:0] rec_valid;
   logic [BITMAP_ADDR_W-1:0] rec_addr [4];
   logic [SEQ_W-1:0] rec_seq [4];
@@ -133,11 +135,18 @@ module hte_col_hub
   end
 
   always_ff @(posedge clk_free) begin
-    if (cfg_request != '0) begin
+    if (rst_free) begin
+      part_cfg_we <= 1'b0;
+      part_cfg_addr <= '0;
+      part_cfg_wdata <= '0;
+    end else if (cfg_request != '0) begin
       part_cfg_we <= cfg_write;
       part_cfg_addr <= cfg_index;
       part_cfg_wdata <= cfg_data;
     end
+  end
+
+  always_ff @(posedge clk_free) begin
     if (cfg_ack != '0) begin
       cfg_answer <= cfg_ack[0] ? cfg_rdata[0] : cfg_rdata[1];
     end
@@ -201,17 +210,22 @@ module hte_col_hub
   assign access_here = access_seen != access_toggle && access_to_bitmap && access_pc[2:1] == 2'(COLUMN);
   assign access_local = {access_pc[3], access_pc[0]};
 
+  // The starts are registered once per PC, because each one fans out over a whole merge buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_seen <= 1'b0;
       access_seen <= 1'b0;
+      clear_start <= '0;
+      access_start <= '0;
     end else begin
       clear_seen <= clear_toggle;
       access_seen <= access_toggle;
+      clear_start <= {4{clear_seen != clear_toggle}};
+      for (int local_pc = 0; local_pc < 4; local_pc++) begin
+        access_start[local_pc] <= access_here && access_local == 2'(local_pc);
+      end
     end
   end
-
-  assign clear_echo = clear_seen;
 
   // BITMAPS
   for (genvar local_pc = 0; local_pc < 4; local_pc++) begin : g_pc
@@ -230,9 +244,9 @@ module hte_col_hub
       .rec_seq(rec_seq[local_pc]),
       .high(high[local_pc]),
       .idle(pc_idle[local_pc]),
-      .clear_start(clear_seen != clear_toggle),
+      .clear_start(clear_start[local_pc]),
       .clear_busy(pc_clear_busy[local_pc]),
-      .access_start(access_here && access_local == 2'(local_pc)),
+      .access_start(access_start[local_pc]),
       .access_word(access_word),
       .access_high(access_high),
       .access_write(access_write),
@@ -241,6 +255,15 @@ module hte_col_hub
       .access_rdata(pc_access_rdata[local_pc]),
       .overflow(pc_overflow[local_pc])
     );
+  end
+
+  // The echo follows the start by one cycle, so a busy flag is never read before its clear has begun.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_echo <= 1'b0;
+    end else begin
+      clear_echo <= clear_seen;
+    end
   end
 
   assign idle = &pc_idle;
