@@ -35,7 +35,6 @@ hte_channel_RTL ?= $(RTL_COMMON) $(sort $(wildcard $(PROJECT_ROOT)/rtl/channel/*
 sabaean_hte_RTL ?= $(RTL_COMMON) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 hte_channel_SDC ?= $(PROJECT_ROOT)/constraints/hte_channel/func_hi.sdc
 sabaean_hte_SDC ?= $(PROJECT_ROOT)/constraints/sabaean_hte/func_hi.sdc
-ABSTRACT_SDC_DIR ?= $(PROJECT_ROOT)/constraints/hte_channel
 
 # PARTITION VIEWS FOR THE TOP
 PARTITION_ABSTRACT := $(BUILD_DIR)/hte_channel/abstract
@@ -68,7 +67,8 @@ place-$(1): $(BUILD_DIR)/$(1)/place.done
 abstract-$(1): $(BUILD_DIR)/$(1)/abstract.done
 
 $(BUILD_DIR)/$(1)/keys/synth.key: FORCE
-	@$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/scripts/check_sdc.tcl $$($(1)_MACRO_LIBS) \
+	@$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $$(wildcard $(PROJECT_ROOT)/constraints/*.sdc $(PROJECT_ROOT)/constraints/$(1)/*.sdc) \
+		$(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/scripts/check_sdc.tcl $$($(1)_MACRO_LIBS) \
 		"=$(SYNTH_DONT_USE)" "=$(SLOW_LIBS)"
 
 $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/keys/synth.key
@@ -83,7 +83,7 @@ $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/keys/synth.key
 	echo "source $$($(1)_SDC)" > $$($(1)_BUILD)/synth/flow.sdc
 	cmp -s $$($(1)_BUILD)/synth/flow.sdc $$($(1)_RESULTS)/1_2_yosys.sdc || cp $$($(1)_BUILD)/synth/flow.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
-	for sdc in $$(wildcard $(PROJECT_ROOT)/constraints/$(1)/func_*.sdc $(PROJECT_ROOT)/constraints/$(1)/scan_*.sdc) $$($(1)_SDC); do \
+	for sdc in $$(sort $$(wildcard $(PROJECT_ROOT)/constraints/$(1)/func_*.sdc $(PROJECT_ROOT)/constraints/$(1)/scan_*.sdc) $$($(1)_SDC)); do \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_$$$$(basename $$$$sdc .sdc) \
 	    CHECK_SDC=$$$$sdc || exit 1; \
 	done
@@ -134,6 +134,9 @@ endef
 
 $(eval $(call LEVEL_RULES,hte_channel))
 $(eval $(call LEVEL_RULES,sabaean_hte))
+
+# The top reads the partition's views and floorplan.
+$(BUILD_DIR)/sabaean_hte/keys/synth.key $(BUILD_DIR)/sabaean_hte/keys/floorplan.key: $(BUILD_DIR)/hte_channel/abstract.done
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to the floorplan and scan targets.
