@@ -55,6 +55,11 @@ module gen_engine
   } engine_state_t;
 
   engine_state_t state;
+  engine_state_t state_next;
+  logic planner_freeze;
+  logic columns_running;             // state flags from their own flops, for the column issue decision
+  logic columns_draining;
+  logic columns_ending;
   logic start_seen;
   logic stop_seen;
   logic access_seen;
@@ -235,7 +240,7 @@ module gen_engine
     .rst(rst),
     .clear(planner_clear),
     .close_all(close_all),
-    .freeze(state != RUN),
+    .freeze(planner_freeze),
     .walk_valid(rw_valid),
     .walk_sid(rw_sid),
     .walk_bank(rw_bank),
@@ -280,7 +285,7 @@ module gen_engine
   // Columns begin only once the row planner has a lead, or after a bounded wait, so that ACTs run ahead of
   // their columns. While a step ends, the column walker only finishes the address it has started, so a stop
   // lands between addresses.
-  assign col_allowed = (state == RUN && !priming) || state == PAUSE_DRAIN || (state == END_DRAIN && !cw_op_first);
+  assign col_allowed = (columns_running & ~priming) | columns_draining | (columns_ending & ~cw_op_first);
   assign col_issue = col_allowed & cw_valid & address_ready & col_credit_ok;
   assign address_issued = col_issue & (~cw_two_ops | ~cw_op_first);
   assign prea_now = (state == PAUSE_CLOSE || state == END_CLOSE) && !rows_pending && row_credit_ok;
@@ -304,63 +309,77 @@ module gen_engine
   end
 
   // SEQUENCE
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start_now) begin
+          state_next = RUN;
+        end
+      end
+
+      RUN: begin
+        if (stopping || cw_finished) begin
+          state_next = END_DRAIN;
+        end else if (maint_open) begin
+          state_next = PAUSE_DRAIN;
+        end
+      end
+
+      PAUSE_DRAIN: begin
+        if (stopping || cw_finished) begin
+          state_next = END_DRAIN;
+        end else if (!address_ready) begin
+          state_next = PAUSE_CLOSE;
+        end
+      end
+
+      PAUSE_CLOSE: begin
+        if (prea_now) begin
+          state_next = PAUSE_WAIT;
+        end
+      end
+
+      PAUSE_WAIT: begin
+        if (stopping || cw_finished) begin
+          state_next = END_DRAIN;
+        end else if (!maint_open) begin
+          state_next = RUN;
+        end
+      end
+
+      END_DRAIN: begin
+        if (!(cw_valid && !cw_op_first)) begin
+          state_next = END_CLOSE;
+        end
+      end
+
+      END_CLOSE: begin
+        if (prea_now) begin
+          state_next = IDLE;
+        end
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // The planner's freeze and the column flags come from their own flops, because they gate decisions with a wide fan-out.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      planner_freeze <= 1'b1;
+      columns_running <= 1'b0;
+      columns_draining <= 1'b0;
+      columns_ending <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start_now) begin
-            state <= RUN;
-          end
-        end
-
-        RUN: begin
-          if (stopping || cw_finished) begin
-            state <= END_DRAIN;
-          end else if (maint_open) begin
-            state <= PAUSE_DRAIN;
-          end
-        end
-
-        PAUSE_DRAIN: begin
-          if (stopping || cw_finished) begin
-            state <= END_DRAIN;
-          end else if (!address_ready) begin
-            state <= PAUSE_CLOSE;
-          end
-        end
-
-        PAUSE_CLOSE: begin
-          if (prea_now) begin
-            state <= PAUSE_WAIT;
-          end
-        end
-
-        PAUSE_WAIT: begin
-          if (stopping || cw_finished) begin
-            state <= END_DRAIN;
-          end else if (!maint_open) begin
-            state <= RUN;
-          end
-        end
-
-        END_DRAIN: begin
-          if (!(cw_valid && !cw_op_first)) begin
-            state <= END_CLOSE;
-          end
-        end
-
-        END_CLOSE: begin
-          if (prea_now) begin
-            state <= IDLE;
-          end
-        end
-
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
+      planner_freeze <= state_next != RUN;
+      columns_running <= state_next == RUN;
+      columns_draining <= state_next == PAUSE_DRAIN;
+      columns_ending <= state_next == END_DRAIN;
     end
   end
 

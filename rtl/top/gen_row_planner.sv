@@ -4,7 +4,7 @@ module gen_row_planner
 #(
   parameter int LOOKAHEAD = 32,      // addresses whose rows may be opened ahead of their columns
   parameter int PRIME_DEPTH = 24,    // lead at which a new run of columns may begin
-  parameter int ROW_FIFO_DEPTH = 8
+  parameter int ROW_QUEUE_DEPTH = 4   // addresses whose PRE and ACT wait for row credits
 ) (
   input  logic clk,
   input  logic rst,
@@ -35,7 +35,7 @@ module gen_row_planner
   localparam int BANK_IDS = 1 << (SID_W + BANK_W);
   localparam int ID_W = SID_W + BANK_W;
   localparam int POINTER_W = $clog2(LOOKAHEAD);
-  localparam int FIFO_POINTER_W = $clog2(ROW_FIFO_DEPTH);
+  localparam int QUEUE_POINTER_W = $clog2(ROW_QUEUE_DEPTH);
 
   // OPEN-ROW TABLE
   logic [BANK_IDS-1:0] bank_open;
@@ -70,14 +70,19 @@ module gen_row_planner
   logic [POINTER_W-1:0] window_read;
   logic [POINTER_W:0] window_count;
 
-  // ROW WORDS WAITING FOR CREDITS
-  stream_row_t fifo_word [ROW_FIFO_DEPTH];
-  logic [FIFO_POINTER_W-1:0] fifo_write;
-  logic [FIFO_POINTER_W-1:0] fifo_read;
-  logic [FIFO_POINTER_W:0] fifo_count;
-  logic fifo_room;
-  stream_row_t pre_word;
-  stream_row_t act_word;
+  // ROW COMMANDS WAITING FOR CREDITS, one entry per address with its ACT and any PRE before it
+  logic [ID_W-1:0] queue_id [ROW_QUEUE_DEPTH];
+  logic [ROW_W-1:0] queue_row [ROW_QUEUE_DEPTH];
+  logic [ROW_W-1:0] queue_open_row [ROW_QUEUE_DEPTH];
+  logic [SEQ_W-1:0] queue_open_last [ROW_QUEUE_DEPTH];
+  logic [ROW_QUEUE_DEPTH-1:0] queue_pre;
+  logic [QUEUE_POINTER_W-1:0] queue_write;
+  logic [QUEUE_POINTER_W-1:0] queue_read;
+  logic [QUEUE_POINTER_W:0] queue_count;
+  logic queue_room;
+  logic head_pre_sent;
+  logic head_pre_now;
+  logic head_pop;
 
   logic [SEQ_W-1:0] walk_last;        // sequence number of the last column of the address now taken
   logic [ID_W-1:0] walk_id;
@@ -100,50 +105,62 @@ module gen_row_planner
   assign need_pre = emit_open & ~emit_row_match;
   assign need_act = ~emit_open | ~emit_row_match;
   assign window_full = window_count == (POINTER_W + 1)'(LOOKAHEAD);
-  assign fifo_room = fifo_count <= (FIFO_POINTER_W + 1)'(ROW_FIFO_DEPTH - 2);
-  assign emit_done = emit_valid & ~freeze & ~window_full & fifo_room & ~(need_pre & emit_blocked);
+  assign queue_room = queue_count != (QUEUE_POINTER_W + 1)'(ROW_QUEUE_DEPTH);
+  assign emit_done = emit_valid & ~freeze & ~window_full & queue_room & ~(need_pre & emit_blocked);
   assign emit_take = ~emit_valid | emit_done;
   assign lookup_move = lookup_valid & emit_take;
   assign walk_take = walk_valid & (~lookup_valid | emit_take) & ~clear;
 
-  always_comb begin
-    pre_word.op = ROW_PRE;
-    pre_word.sid = emit_id[ID_W-1:BANK_W];
-    pre_word.bank = emit_id[BANK_W-1:0];
-    pre_word.row = emit_open_row;
-    pre_word.last_col_seq = emit_open_last;
-    act_word.op = ROW_ACT;
-    act_word.sid = emit_id[ID_W-1:BANK_W];
-    act_word.bank = emit_id[BANK_W-1:0];
-    act_word.row = emit_row;
-    act_word.last_col_seq = '0;
-  end
-
+  // ROW QUEUE
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      fifo_write <= '0;
-      fifo_read <= '0;
-      fifo_count <= '0;
-    end else begin
-      if (emit_done && need_pre) begin
-        fifo_word[fifo_write] <= pre_word;
-        fifo_word[fifo_write + FIFO_POINTER_W'(1)] <= act_word;
-        fifo_write <= fifo_write + FIFO_POINTER_W'(2);
-      end else if (emit_done && need_act) begin
-        fifo_word[fifo_write] <= act_word;
-        fifo_write <= fifo_write + FIFO_POINTER_W'(1);
-      end
-      if (row_valid) begin
-        fifo_read <= fifo_read + FIFO_POINTER_W'(1);
-      end
-      fifo_count <= fifo_count + (FIFO_POINTER_W + 1)'(emit_done & need_act) + (FIFO_POINTER_W + 1)'(emit_done & need_pre)
-                  - (FIFO_POINTER_W + 1)'(row_valid);
+    if (emit_done && need_act) begin
+      queue_id[queue_write] <= emit_id;
+      queue_row[queue_write] <= emit_row;
+      queue_open_row[queue_write] <= emit_open_row;
+      queue_open_last[queue_write] <= emit_open_last;
+      queue_pre[queue_write] <= need_pre;
     end
   end
 
-  assign rows_pending = fifo_count != '0;
+  assign rows_pending = queue_count != '0;
   assign row_valid = rows_pending & credit_ok;
-  assign row_word = fifo_word[fifo_read];
+  assign head_pre_now = queue_pre[queue_read] & ~head_pre_sent;
+  assign head_pop = row_valid & ~head_pre_now;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      head_pre_sent <= 1'b0;
+    end else begin
+      if (emit_done && need_act) begin
+        queue_write <= queue_write + QUEUE_POINTER_W'(1);
+      end
+      if (row_valid) begin
+        head_pre_sent <= head_pre_now;
+      end
+      if (head_pop) begin
+        queue_read <= queue_read + QUEUE_POINTER_W'(1);
+      end
+      queue_count <= queue_count + (QUEUE_POINTER_W + 1)'(emit_done & need_act)
+                   - (QUEUE_POINTER_W + 1)'(head_pop);
+    end
+  end
+
+  always_comb begin
+    row_word.sid = queue_id[queue_read][ID_W-1:BANK_W];
+    row_word.bank = queue_id[queue_read][BANK_W-1:0];
+    if (head_pre_now) begin
+      row_word.op = ROW_PRE;
+      row_word.row = queue_open_row[queue_read];
+      row_word.last_col_seq = queue_open_last[queue_read];
+    end else begin
+      row_word.op = ROW_ACT;
+      row_word.row = queue_row[queue_read];
+      row_word.last_col_seq = '0;
+    end
+  end
 
   // LOOKUP WITH FORWARDING
   // Addresses in the two stages have not written the table yet, so the newer one wins over the older and both over the table.

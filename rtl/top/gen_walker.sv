@@ -47,6 +47,7 @@ module gen_walker
     FETCH,
     READ,
     EXECUTE,
+    LOAD,
     RUN,
     WAITING,
     DONE
@@ -62,12 +63,13 @@ module gen_walker
   logic [7:0] wait_high;
   logic [7:0] wait_low;
   logic [1:0] element_order;
+  logic [51:0] element_range;        // registered, so the counters load from a flop
+  logic element_down;
   logic [4:0] op0_code;              // {write, pattern, invert}
   logic [4:0] op1_code;
   logic op_index;
 
   logic [3:0] opcode;
-  logic [51:0] range_word;
   logic load_element;
   logic address_advance;
   logic last_address;
@@ -87,8 +89,7 @@ module gen_walker
 
   // DECODE
   assign opcode = instruction[63:60];
-  assign range_word = ranges[instruction[45:44]];
-  assign load_element = state == EXECUTE && opcode == OPCODE_ELEM;
+  assign load_element = state == LOAD;
 
   // NESTING OF THE FIELDS
   always_comb begin
@@ -126,9 +127,9 @@ module gen_walker
   ) u_sid (
     .clk(clk),
     .load(load_element),
-    .first(range_word[1:0]),
-    .last(range_word[3:2]),
-    .down(instruction[57]),
+    .first(element_range[1:0]),
+    .last(element_range[3:2]),
+    .down(element_down),
     .step(address_advance & ~last_address & step_sid),
     .value(sid),
     .at_end(sid_end)
@@ -139,9 +140,9 @@ module gen_walker
   ) u_bg (
     .clk(clk),
     .load(load_element),
-    .first(range_word[5:4]),
-    .last(range_word[7:6]),
-    .down(instruction[57]),
+    .first(element_range[5:4]),
+    .last(element_range[7:6]),
+    .down(element_down),
     .step(address_advance & ~last_address & step_bg),
     .value(bg),
     .at_end(bg_end)
@@ -152,9 +153,9 @@ module gen_walker
   ) u_ba (
     .clk(clk),
     .load(load_element),
-    .first(range_word[9:8]),
-    .last(range_word[11:10]),
-    .down(instruction[57]),
+    .first(element_range[9:8]),
+    .last(element_range[11:10]),
+    .down(element_down),
     .step(address_advance & ~last_address & step_ba),
     .value(ba),
     .at_end(ba_end)
@@ -165,9 +166,9 @@ module gen_walker
   ) u_row (
     .clk(clk),
     .load(load_element),
-    .first(range_word[26:12]),
-    .last(range_word[41:27]),
-    .down(instruction[57]),
+    .first(element_range[26:12]),
+    .last(element_range[41:27]),
+    .down(element_down),
     .step(address_advance & ~last_address & step_row),
     .value(row),
     .at_end(row_end)
@@ -178,9 +179,9 @@ module gen_walker
   ) u_col (
     .clk(clk),
     .load(load_element),
-    .first(range_word[46:42]),
-    .last(range_word[51:47]),
-    .down(instruction[57]),
+    .first(element_range[46:42]),
+    .last(element_range[51:47]),
+    .down(element_down),
     .step(address_advance & ~last_address & step_col),
     .value(col),
     .at_end(col_end)
@@ -218,7 +219,9 @@ module gen_walker
             end
 
             OPCODE_ELEM: begin
-              state <= RUN;
+              state <= LOAD;
+              element_range <= ranges[instruction[45:44]];
+              element_down <= instruction[57];
               element_order <= instruction[59:58];
               two_ops <= instruction[56];
               op0_code <= instruction[55:51];
@@ -269,6 +272,10 @@ module gen_walker
               program_error <= 1'b1;
             end
           endcase
+        end
+
+        LOAD: begin
+          state <= RUN;
         end
 
         RUN: begin

@@ -70,6 +70,7 @@ module hte_chan_regs
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
+    READ,
     CTRL_SETTLE,
     CFG_WAKE,
     CFG_WAIT,
@@ -196,8 +197,14 @@ module hte_chan_regs
               settle <= '0;
             end
           end else begin
-            bus_rdata <= read_value;
+            state <= READ;
           end
+        end
+
+        // A read takes one more cycle, so the hubs' overflow counts arrive through a register.
+        READ: begin
+          state <= RESPOND;
+          bus_rdata <= read_value;
         end
 
         // The ack waits until STATUS shows the request's outcome.

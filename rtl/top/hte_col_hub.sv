@@ -269,7 +269,10 @@ module hte_col_hub
   assign idle = &pc_idle;
   assign clear_busy = |pc_clear_busy;
   assign access_done = |pc_access_done;
-  assign overflow_selected = pc_overflow[access_local];
+  // The overflow read is registered on the free-running clock, which runs when a host read arrives.
+  always_ff @(posedge clk_free) begin
+    overflow_selected <= pc_overflow[access_local];
+  end
 
   always_comb begin
     access_rdata_any = '0;
