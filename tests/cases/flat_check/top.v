@@ -1,0 +1,28 @@
+module sabaean_hte (clk_hi, clk_lo, scan_clk, test_mode, d, q);
+  input clk_hi;
+  input clk_lo;
+  input scan_clk;
+  input test_mode;
+  input d;
+  output q;
+  wire zero, hi_select_n, lo_select_n, test_n, hi_enable, lo_enable, hi_free, hi_trunk, lo_free, lo_trunk, scan_leg, trunk, free;
+  wire launch, capture, into_ch0, ch0_q, ch1_q;
+  TIELOx1_ASAP7_75t_R u_tie_lo (.L(zero));
+  DFFHQNx1_ASAP7_75t_R \u_clk_mux.hi_select$_DFF_PN1_  (.CLK(clk_hi), .D(hi_select_n), .QN(hi_select_n));
+  DFFHQNx1_ASAP7_75t_R \u_clk_mux.lo_select$_DFF_PN0_  (.CLK(clk_lo), .D(lo_select_n), .QN(lo_select_n));
+  INVx1_ASAP7_75t_R u_test_n (.A(test_mode), .Y(test_n));
+  AND2x2_ASAP7_75t_R u_hi_enable (.A(hi_select_n), .B(test_n), .Y(hi_enable));
+  AND2x2_ASAP7_75t_R u_lo_enable (.A(lo_select_n), .B(test_n), .Y(lo_enable));
+  ICGx2_ASAP7_75t_R \u_clk_mux.u_hi_free.u_icg  (.CLK(clk_hi), .ENA(hi_enable), .SE(zero), .GCLK(hi_free));
+  ICGx2_ASAP7_75t_R \u_clk_mux.u_hi_trunk.u_icg  (.CLK(clk_hi), .ENA(hi_enable), .SE(zero), .GCLK(hi_trunk));
+  ICGx2_ASAP7_75t_R \u_clk_mux.u_lo_free.u_icg  (.CLK(clk_lo), .ENA(lo_enable), .SE(zero), .GCLK(lo_free));
+  ICGx2_ASAP7_75t_R \u_clk_mux.u_lo_trunk.u_icg  (.CLK(clk_lo), .ENA(lo_enable), .SE(zero), .GCLK(lo_trunk));
+  ICGx2_ASAP7_75t_R \u_clk_mux.u_scan.u_icg  (.CLK(scan_clk), .ENA(test_mode), .SE(zero), .GCLK(scan_leg));
+  OR3x1_ASAP7_75t_R u_trunk_or (.A(hi_trunk), .B(lo_trunk), .C(scan_leg), .Y(trunk));
+  OR3x1_ASAP7_75t_R u_free_or (.A(hi_free), .B(lo_free), .C(scan_leg), .Y(free));
+  DFFHQNx1_ASAP7_75t_R \u_hub_out$_DFF_P_  (.CLK(trunk), .D(d), .QN(launch));
+  BUFx2_ASAP7_75t_R u_into (.A(launch), .Y(into_ch0));
+  hte_channel u_ch0 (.clk_hi(clk_hi), .clk_lo(clk_lo), .scan_clk(scan_clk), .test_mode(test_mode), .d(into_ch0), .q(ch0_q));
+  hte_channel u_ch1 (.clk_hi(clk_hi), .clk_lo(clk_lo), .scan_clk(scan_clk), .test_mode(test_mode), .d(ch0_q), .q(ch1_q));
+  DFFHQNx1_ASAP7_75t_R \u_hub_in$_DFF_P_  (.CLK(free), .D(ch1_q), .QN(q));
+endmodule
