@@ -27,6 +27,7 @@ class Def:
         self.die = None
         self.components = {}        # name: (master, x, y, orient)
         self.pins = {}              # name: (layer, x, y)
+        self.pin_layers = defaultdict(set)
         self.nets = defaultdict(list)
         self.special_layers = set()
         self.rows = []
@@ -61,6 +62,7 @@ class Def:
 
     def read_pins(self, statement):
         name = unescape(statement.split()[1])
+        self.pin_layers[name].update(re.findall(r"\+\s*LAYER\s+(\S+)", statement))
         layer = re.search(r"\+\s*LAYER\s+(\S+)", statement)
         place = self.point(statement, "PLACED")
         if place:
@@ -225,12 +227,13 @@ def check_layers(design, floorplan, config, report):
                  f"routing layers: the flow routes up to {config.get('MAX_ROUTING_LAYER')} (target {top})")
     allowed = METALS[:METALS.index(top) + 1]
     above = sorted(layer for layer in design.special_layers if layer not in allowed)
-    pins_above = sorted({layer for layer, _, _ in design.pins.values() if layer and layer not in allowed})
+    pins_above = sorted({layer for layers in design.pin_layers.values() for layer in layers if layer not in allowed})
     report.check(not above and not pins_above, f"layers: no grid or pin above {top}" +
                  (f" (found {above + pins_above})" if above or pins_above else ""))
-    supply = {design.pins[name][0] for name in ("VDD", "VSS") if name in design.pins}
-    report.check(supply == {floorplan["supply_layer"]},
-                 f"supply pins: on {sorted(supply)} (target {floorplan['supply_layer']})")
+    # A supply port may keep short pieces on lower layers where its straps meet the edge.
+    tops = {name: max(design.pin_layers[name], key=METALS.index) for name in ("VDD", "VSS") if design.pin_layers[name]}
+    report.check(len(tops) == 2 and set(tops.values()) == {floorplan["supply_layer"]},
+                 f"supply pins: VDD and VSS reach {sorted(set(tops.values()))} (target {floorplan['supply_layer']})")
 
 
 def trace_chains(design, report, expected):
