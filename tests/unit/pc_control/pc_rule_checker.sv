@@ -1,0 +1,379 @@
+// Stack-side checker of the timing rules and the stream order at the issue register of pc_control.
+module pc_rule_checker
+  import hte_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic [TIMING_PARAMS*TIMING_W-1:0] timing,
+  input  logic [1:0] sid_base,
+  input  logic refresh_enable,
+  input  logic refresh_all_bank,
+  input  logic [3:0] postpone_limit,
+  input  logic [10:0] raaimt,
+  input  int tick_period,
+  input  logic refresh_tick,
+  input  logic fail_hold,
+  input  logic ready,
+  input  logic row_valid,
+  input  stream_row_t row,
+  input  logic col_valid,
+  input  stream_col_t col,
+  input  logic issue_row_valid,
+  input  dfi_row_cmd_t issue_row,
+  input  logic issue_col_valid,
+  input  stream_col_t issue_col
+);
+
+  localparam int GROUPS = BANK_TIMERS / 4;
+  localparam longint LONG_AGO = -1000000;
+
+  typedef struct {
+    stream_row_t word;
+    int bank;
+    longint taken;
+  } row_record_t;
+
+  typedef struct {
+    stream_col_t word;
+    int bank;
+    longint taken;
+  } col_record_t;
+
+  // STATISTICS
+  int errors = 0;
+  int count_act = 0;
+  int count_pre = 0;
+  int count_prea = 0;
+  int count_refpb = 0;
+  int count_refab = 0;
+  int count_rfm = 0;
+  int count_rd = 0;
+  int count_wr = 0;
+  longint now = 0;
+
+  // STACK STATE
+  logic bank_open [BANK_TIMERS];
+  logic [ROW_W-1:0] bank_row [BANK_TIMERS];
+  longint last_act [BANK_TIMERS];
+  longint last_pre [BANK_TIMERS];
+  longint last_rd [BANK_TIMERS];
+  longint last_wr [BANK_TIMERS];
+  longint last_refpb [BANK_TIMERS];
+  longint last_rfm [BANK_TIMERS];
+  longint last_refresh [BANK_TIMERS];
+  int activations [BANK_TIMERS];
+  longint last_col;
+  longint last_col_group [GROUPS];
+  longint last_rd_any;
+  longint last_wr_any;
+  longint last_wr_group [GROUPS];
+  longint last_act_any;
+  int last_act_bank;
+  longint last_act_group [GROUPS];
+  int last_act_group_bank [GROUPS];
+  longint act_times [$];
+  longint last_refpb_any;
+  longint last_refab;
+  longint first_tick;
+  int window_ticks;
+  int window_period;
+  logic hold_history [2];
+
+  // EXPECTED STREAMS
+  row_record_t rows_waiting [$];
+  col_record_t cols_waiting [$];
+
+  initial begin
+    for (int b = 0; b < BANK_TIMERS; b++) begin
+      bank_open[b] = 1'b0;
+      bank_row[b] = '0;
+      last_act[b] = LONG_AGO;
+      last_pre[b] = LONG_AGO;
+      last_rd[b] = LONG_AGO;
+      last_wr[b] = LONG_AGO;
+      last_refpb[b] = LONG_AGO;
+      last_rfm[b] = LONG_AGO;
+      last_refresh[b] = LONG_AGO;
+      activations[b] = 0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      last_col_group[g] = LONG_AGO;
+      last_wr_group[g] = LONG_AGO;
+      last_act_group[g] = LONG_AGO;
+      last_act_group_bank[g] = -1;
+    end
+    last_col = LONG_AGO;
+    last_rd_any = LONG_AGO;
+    last_wr_any = LONG_AGO;
+    last_act_any = LONG_AGO;
+    last_act_bank = -1;
+    last_refpb_any = LONG_AGO;
+    last_refab = LONG_AGO;
+    first_tick = -1;
+    hold_history[0] = 1'b0;
+    hold_history[1] = 1'b0;
+  end
+
+  function automatic int param(input int p);
+    int value;
+    value = int'(timing[p*TIMING_W +: TIMING_W]);
+    return (value == 0) ? 1 : value;
+  endfunction
+
+  function automatic int timer_index(input logic [SID_W-1:0] sid, input logic [BANK_W-1:0] bank);
+    return int'(SID_W'(sid - sid_base)) * BANKS_PER_SID + int'(bank);
+  endfunction
+
+  function automatic logic sid_in_group(input logic [SID_W-1:0] sid);
+    return int'(sid) >= int'(sid_base) && int'(sid) - int'(sid_base) < BANK_TIMERS / BANKS_PER_SID;
+  endfunction
+
+  task automatic fail(input string rule);
+    errors++;
+    $display("%0t ERROR cycle %0d: %s", $time, now, rule);
+  endtask
+
+  task automatic at_least(input longint since, input int p, input string rule);
+    if (now - since < longint'(param(p))) begin
+      fail($sformatf("%s: %0d cycles, needs %0d", rule, now - since, param(p)));
+    end
+  endtask
+
+  // PRECHARGE OF ONE BANK
+  task automatic precharge(input int b);
+    at_least(last_act[b], T_RAS, $sformatf("tRAS bank %0d", b));
+    at_least(last_rd[b], T_RTP, $sformatf("tRTP bank %0d", b));
+    at_least(last_wr[b], T_WR, $sformatf("tWR bank %0d", b));
+    bank_open[b] = 1'b0;
+    last_pre[b] = now;
+  endtask
+
+  task automatic check_not_queued(input int b, input string what);
+    foreach (rows_waiting[i]) begin
+      if (rows_waiting[i].bank == b && rows_waiting[i].taken <= now - 2) begin
+        fail($sformatf("%s to bank %0d with a row command queued", what, b));
+      end
+    end
+    foreach (cols_waiting[i]) begin
+      if (cols_waiting[i].bank == b && cols_waiting[i].taken <= now - 2) begin
+        fail($sformatf("%s to bank %0d with a column command queued", what, b));
+      end
+    end
+  endtask
+
+  // ROW COMMANDS
+  task automatic row_command(input dfi_row_cmd_t command);
+    int b;
+    int g;
+
+    b = timer_index(command.sid, command.bank);
+    g = b / 4;
+    case (command.op)
+      ROW_ACT: begin
+        count_act++;
+        if (bank_open[b]) fail($sformatf("ACT to open bank %0d", b));
+        at_least(last_pre[b], T_RP, $sformatf("tRP bank %0d", b));
+        at_least(last_act[b], T_RC, $sformatf("tRC bank %0d", b));
+        at_least(last_refpb[b], T_RFC_PB, $sformatf("tRFCpb bank %0d", b));
+        at_least(last_rfm[b], T_RFM, $sformatf("tRFM bank %0d", b));
+        at_least(last_refab, T_RFC_AB, "tRFCab to ACT");
+        if (last_act_bank != b) at_least(last_act_any, T_RRD_S, "tRRD_S");
+        if (last_act_group_bank[g] != b) at_least(last_act_group[g], T_RRD_L, "tRRD_L");
+        if (act_times.size() >= 4) at_least(act_times[act_times.size() - 4], T_FAW, "tFAW");
+        activations[b]++;
+        if (activations[b] > int'(raaimt)) fail($sformatf("bank %0d over RAAIMT without RFMpb", b));
+        act_times.push_back(now);
+        if (act_times.size() > 4) void'(act_times.pop_front());
+        bank_open[b] = 1'b1;
+        bank_row[b] = command.row;
+        last_act[b] = now;
+        last_act_any = now;
+        last_act_bank = b;
+        last_act_group[g] = now;
+        last_act_group_bank[g] = b;
+      end
+      ROW_PRE: begin
+        count_pre++;
+        if (!bank_open[b]) fail($sformatf("PRE to closed bank %0d", b));
+        precharge(b);
+      end
+      ROW_PREA: begin
+        count_prea++;
+        for (int i = 0; i < BANK_TIMERS; i++) begin
+          if (bank_open[i]) precharge(i);
+        end
+      end
+      ROW_REFPB: begin
+        count_refpb++;
+        if (bank_open[b]) fail($sformatf("REFpb to open bank %0d", b));
+        at_least(last_pre[b], T_RP, $sformatf("tRP to REFpb bank %0d", b));
+        at_least(last_refpb_any, T_RREFD, "tRREFD");
+        at_least(last_refab, T_RFC_AB, "tRFCab to REFpb");
+        at_least(last_refpb[b], T_RFC_PB, $sformatf("tRFCpb to REFpb bank %0d", b));
+        check_not_queued(b, "REFpb");
+        last_refpb[b] = now;
+        last_refpb_any = now;
+        last_refresh[b] = now;
+      end
+      ROW_RFMPB: begin
+        count_rfm++;
+        if (bank_open[b]) fail($sformatf("RFMpb to open bank %0d", b));
+        at_least(last_pre[b], T_RP, $sformatf("tRP to RFMpb bank %0d", b));
+        at_least(last_refab, T_RFC_AB, "tRFCab to RFMpb");
+        activations[b] = 0;
+        last_rfm[b] = now;
+      end
+      ROW_REFAB: begin
+        count_refab++;
+        at_least(last_refab, T_RFC_AB, "tRFCab to REFab");
+        for (int i = 0; i < BANK_TIMERS; i++) begin
+          if (bank_open[i]) fail($sformatf("REFab with bank %0d open", i));
+          at_least(last_pre[i], T_RP, $sformatf("tRP to REFab bank %0d", i));
+          at_least(last_refpb[i], T_RFC_PB, $sformatf("tRFCpb to REFab bank %0d", i));
+          at_least(last_rfm[i], T_RFM, $sformatf("tRFM to REFab bank %0d", i));
+          last_refresh[i] = now;
+        end
+        last_refab = now;
+      end
+      default: fail($sformatf("row command code %0d", command.op));
+    endcase
+  endtask
+
+  // COLUMN COMMANDS
+  task automatic col_command(input stream_col_t command);
+    int b;
+    int g;
+
+    b = timer_index(command.sid, command.bank);
+    g = b / 4;
+    if (!bank_open[b]) fail($sformatf("column to closed bank %0d", b));
+    else if (bank_row[b] != command.row) fail($sformatf("column to bank %0d row %0d, open row %0d", b, command.row, bank_row[b]));
+    at_least(last_act[b], T_RCD, $sformatf("tRCD bank %0d", b));
+    at_least(last_col, T_CCD_S, "tCCD_S");
+    at_least(last_col_group[g], T_CCD_L, "tCCD_L");
+    if (command.op == COL_RD) begin
+      count_rd++;
+      at_least(last_wr_any, T_WTR_S, "tWTR_S");
+      at_least(last_wr_group[g], T_WTR_L, "tWTR_L");
+      if (hold_history[1]) fail("RD issued under fail_hold");
+      last_rd[b] = now;
+      last_rd_any = now;
+    end else begin
+      count_wr++;
+      at_least(last_rd_any, T_RTW, "tRTW");
+      last_wr[b] = now;
+      last_wr_any = now;
+      last_wr_group[g] = now;
+    end
+    last_col = now;
+    last_col_group[g] = now;
+  endtask
+
+  // STREAM ORDER
+  task automatic match_row(input dfi_row_cmd_t command);
+    row_record_t expected;
+
+    if (rows_waiting.size() == 0) begin
+      fail($sformatf("row command %0d that the stream did not send", command.op));
+      return;
+    end
+    expected = rows_waiting.pop_front();
+    if (expected.word.op != command.op
+        || (command.op != ROW_PREA && (expected.word.sid != command.sid || expected.word.bank != command.bank))
+        || (command.op == ROW_ACT && expected.word.row != command.row)) begin
+      fail($sformatf("row command out of stream order: op %0d sid %0d bank %0d", command.op, command.sid, command.bank));
+    end
+    if (command.op == ROW_ACT) return;
+    foreach (cols_waiting[i]) begin
+      if (cols_waiting[i].word.seq == expected.word.last_col_seq
+          && (command.op == ROW_PREA || cols_waiting[i].bank == expected.bank)) begin
+        fail($sformatf("precharge before its column %0d", expected.word.last_col_seq));
+      end
+    end
+  endtask
+
+  task automatic match_col(input stream_col_t command);
+    col_record_t expected;
+
+    if (cols_waiting.size() == 0) begin
+      fail("column command that the stream did not send");
+      return;
+    end
+    expected = cols_waiting.pop_front();
+    if (expected.word != command) begin
+      fail($sformatf("column out of order: seq %0d, expected %0d", command.seq, expected.word.seq));
+    end
+  endtask
+
+  // REFRESH WINDOW
+  task automatic refresh_window();
+    longint window;
+
+    // A change of the settings starts the window anew.
+    if (!refresh_enable || refresh_all_bank || tick_period == 0 || tick_period != window_period
+        || BANK_TIMERS + 2 * int'(postpone_limit) != window_ticks) begin
+      first_tick = -1;
+      window_period = tick_period;
+      window_ticks = BANK_TIMERS + 2 * int'(postpone_limit);
+      return;
+    end
+    if (refresh_tick && first_tick < 0) begin
+      first_tick = now;
+      for (int b = 0; b < BANK_TIMERS; b++) begin
+        last_refresh[b] = now;
+      end
+    end
+    if (first_tick < 0) return;
+    window = longint'(window_ticks) * longint'(window_period);
+    for (int b = 0; b < BANK_TIMERS; b++) begin
+      if (now - last_refresh[b] == window + 1) begin
+        fail($sformatf("bank %0d not refreshed within %0d cycles", b, window));
+      end
+    end
+  endtask
+
+  // EACH CYCLE
+  always @(posedge clk) begin
+    now++;
+    if (rst) begin
+      rows_waiting.delete();
+      cols_waiting.delete();
+    end else begin
+      if (issue_row_valid) begin
+        row_command(issue_row);
+        if (ready && (issue_row.op == ROW_ACT || issue_row.op == ROW_PRE || issue_row.op == ROW_PREA)) begin
+          match_row(issue_row);
+        end
+      end
+      if (issue_col_valid) begin
+        if (!ready) fail("column issued during recovery");
+        col_command(issue_col);
+        match_col(issue_col);
+      end
+      if (row_valid && (row.op == ROW_PREA || ((row.op == ROW_ACT || row.op == ROW_PRE) && sid_in_group(row.sid)))) begin
+        row_record_t entry;
+
+        entry.word = row;
+        entry.bank = (row.op == ROW_PREA) ? -1 : timer_index(row.sid, row.bank);
+        entry.taken = now;
+        rows_waiting.push_back(entry);
+      end
+      if (col_valid && (col.op == COL_RD || col.op == COL_WR) && sid_in_group(col.sid)) begin
+        col_record_t entry;
+
+        entry.word = col;
+        entry.bank = timer_index(col.sid, col.bank);
+        entry.taken = now;
+        cols_waiting.push_back(entry);
+      end
+    end
+    refresh_window();
+    hold_history[1] = hold_history[0];
+    hold_history[0] = fail_hold;
+  end
+
+  function automatic int pending();
+    return rows_waiting.size() + cols_waiting.size();
+  endfunction
+
+endmodule
