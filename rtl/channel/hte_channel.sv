@@ -88,6 +88,16 @@ module hte_channel import hte_pkg::*; (
 
   assign rst = ~rst_n_sync;
 
+  // A second synchronizer gates only the DFI valids, so that its output carries none of the
+  // reset's fan-out on the way to the DFI pins.
+  logic dfi_rst_n;
+
+  hte_rst_sync u_dfi_rst_sync (
+    .clk(clk_free),
+    .rst_n_in(rst_n),
+    .rst_n_out(dfi_rst_n)
+  );
+
   // Chains are stitched by the flow after placement
   assign scan_out = '0;
 
@@ -269,7 +279,7 @@ module hte_channel import hte_pkg::*; (
   ch_dfi_regs u_dfi_regs (
     .clk(clk),
     .rst(rst),
-    .rst_n_async(rst_n_sync),
+    .rst_n_async(dfi_rst_n),
     .scan_en(scan_en),
     .issue_row_valid(issue_row_valid),
     .issue_row(issue_row),
