@@ -73,8 +73,10 @@ module gen_engine
   logic maint_open;
   logic priming;
   logic [5:0] prime_count;
+  logic [7:0] col_seq_high_next;
   logic col_seq_wrap;                // the sequence numbers wrapped this cycle
   logic [15:0] col_seq_wraps;
+  logic col_seq_wraps_carry;
 
   // column walker
   logic cw_fetch_req;
@@ -434,17 +436,19 @@ module gen_engine
   end
 
   // COUNTS
-  /* verilator lint_off PINCONNECTEMPTY */
-  gen_seq_counter #(
-    .START(16'h0000)
-  ) u_col_seq (
-    .clk(clk),
-    .restart(rst | start_now),
-    .step({1'b0, col_issue}),
-    .value(col_seq),
-    .next_value()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  // The upper byte after the next wrap is kept ready, so a column only carries through the low byte.
+  always_ff @(posedge clk) begin
+    if (rst || start_now) begin
+      col_seq <= '0;
+      col_seq_high_next <= 8'd1;
+    end else if (col_issue) begin
+      col_seq[7:0] <= col_seq[7:0] + 8'd1;
+      if (col_seq[7:0] == 8'hFF) begin
+        col_seq[15:8] <= col_seq_high_next;
+        col_seq_high_next <= col_seq_high_next + 8'd1;
+      end
+    end
+  end
 
   // A PREA before any column carries 0xFFFF, the number before the first.
   always_ff @(posedge clk) begin
@@ -468,17 +472,20 @@ module gen_engine
     end
   end
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  gen_seq_counter #(
-    .START(16'h0000)
-  ) u_col_seq_wraps (
-    .clk(clk),
-    .restart(rst | start_now),
-    .step({1'b0, col_seq_wrap}),
-    .value(col_seq_wraps),
-    .next_value()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  always_ff @(posedge clk) begin
+    if (rst || start_now) begin
+      col_seq_wraps <= '0;
+      col_seq_wraps_carry <= 1'b0;
+    end else begin
+      col_seq_wraps_carry <= col_seq_wrap && col_seq_wraps[7:0] == 8'hFF;
+      if (col_seq_wrap) begin
+        col_seq_wraps[7:0] <= col_seq_wraps[7:0] + 8'd1;
+      end
+      if (col_seq_wraps_carry) begin
+        col_seq_wraps[15:8] <= col_seq_wraps[15:8] + 8'd1;
+      end
+    end
+  end
 
   assign step_columns = pc_enable[0] ? {col_seq_wraps, col_seq} : 32'd0;
 

@@ -84,7 +84,10 @@ module gen_row_planner
   logic head_pre_now;
   logic head_pop;
 
-  logic [SEQ_W-1:0] walk_last;        // sequence number of the last column of the address now taken
+  logic [SEQ_W-1:0] walk_count;       // sequence number of the last column of the addresses taken so far
+  logic [SEQ_W-1:0] walk_last;        // the same with the address now taken
+  logic [7:0] walk_high_next;
+  logic [8:0] walk_low_sum;
   logic [ID_W-1:0] walk_id;
   logic forward_lookup;
   logic forward_emit;
@@ -167,17 +170,22 @@ module gen_row_planner
   assign forward_lookup = lookup_valid && lookup_id == walk_id;
   assign forward_emit = emit_valid && emit_id == walk_id;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  gen_seq_counter #(
-    .START(16'hFFFF)
-  ) u_walk_seq (
-    .clk(clk),
-    .restart(rst | clear),
-    .step(walk_take ? {walk_two_ops, ~walk_two_ops} : 2'd0),
-    .value(),
-    .next_value(walk_last)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  // SEQUENCE NUMBERS
+  // The upper byte after the next wrap is kept ready, so a step only carries through the low byte.
+  assign walk_low_sum = {1'b0, walk_count[7:0]} + 9'(walk_take) + 9'(walk_take & walk_two_ops);
+  assign walk_last = {walk_low_sum[8] ? walk_high_next : walk_count[15:8], walk_low_sum[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      walk_count <= 16'hFFFF;
+      walk_high_next <= 8'h00;
+    end else begin
+      walk_count <= walk_last;
+      if (walk_low_sum[8]) begin
+        walk_high_next <= walk_high_next + 8'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin

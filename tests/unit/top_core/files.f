@@ -5,7 +5,6 @@ rtl/common/hte_sram_256x64.sv
 tb/models/ICGx2_ASAP7_75t_R.sv
 tb/models/fakeram_256x64.sv
 rtl/top/gen_field_counter.sv
-rtl/top/gen_seq_counter.sv
 rtl/top/gen_walker.sv
 rtl/top/gen_row_planner.sv
 rtl/top/gen_credits.sv
