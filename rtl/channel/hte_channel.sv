@@ -323,19 +323,11 @@ module hte_channel import hte_pkg::*; (
   assign fail_pc1_seq = fail_seq[1];
 
   // COMMAND HANDSHAKE OUTPUTS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cmd_row_credit <= '0;
-      cmd_col_credit <= '0;
-      cmd_maint_req <= '0;
-      cmd_maint_ack <= '0;
-    end else begin
-      cmd_row_credit <= row_credit;
-      cmd_col_credit <= col_credit;
-      cmd_maint_req <= maint_req;
-      cmd_maint_ack <= maint_ack;
-    end
-  end
+  // The command control drives these from its own registers, so they add no stage to the credit loop.
+  assign cmd_row_credit = row_credit;
+  assign cmd_col_credit = col_credit;
+  assign cmd_maint_req = maint_req;
+  assign cmd_maint_ack = maint_ack;
 
   // STATUS
   logic inputs_pending;
