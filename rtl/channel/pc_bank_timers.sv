@@ -72,6 +72,10 @@ module pc_bank_timers
     return value <= count_t'(1);
   endfunction
 
+  function automatic count_t load_of(input int p);
+    return (timing[p*W +: W] > count_t'(2)) ? timing[p*W +: W] - count_t'(2) : '0;
+  endfunction
+
   // LOAD VALUES
   // A counter loaded with d - 2 after the issue register holds a command lets the
   // ready bit, one cycle later, admit the next command exactly d cycles after it.
@@ -81,7 +85,7 @@ module pc_bank_timers
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < TIMING_PARAMS; p++) begin
-      load[p] <= (timing[p*W +: W] > count_t'(2)) ? timing[p*W +: W] - count_t'(2) : '0;
+      load[p] <= load_of(p);
       load_zero[p] <= timing[p*W +: W] <= count_t'(2);
       long_param[p] <= timing[p*W +: W] >= count_t'(2);
     end
@@ -97,22 +101,34 @@ module pc_bank_timers
   assign rrefd_long = long_param[T_RREFD];
 
   // SHARED BANK LOADS
-  // One counter per bank runs from each row command. tRCD and tRAS are read from
-  // it against thresholds, which needs tRCD and tRAS no larger than tRC. A PRE
-  // comes at least tRAS after its ACT, so loading the larger of tRP and tRC - tRAS
-  // at a PRE also keeps tRC.
-  count_t rcd_threshold;                           // counter value at which tRCD has run out
+  // One counter per bank runs from each row command. At an ACT it takes the
+  // largest of tRC, tRCD and tRAS, and tRCD and tRAS are read from it against
+  // thresholds. A PRE comes only after tRAS, when the count is at most
+  // act_start - tRAS, so loading no less than that at a PRE keeps tRC.
+  count_t act_start;
+  logic act_start_zero;
+
+  always_ff @(posedge clk) begin
+    act_start <= larger(larger(load_of(T_RC), load_of(T_RCD)), load_of(T_RAS));
+    act_start_zero <= load_of(T_RC) == '0 && load_of(T_RCD) == '0 && load_of(T_RAS) == '0;
+  end
+
+  count_t rcd_threshold;                           // count at which tRCD has run out
   count_t ras_threshold;
+  count_t rcd_limit;                               // rcd_threshold + 1, against the count before its decrement
+  count_t ras_limit;
   count_t pre_load;
   count_t wr_load;
   logic pre_load_zero;
   logic wr_load_zero;
 
   always_ff @(posedge clk) begin
-    rcd_threshold <= (load[T_RC] > load[T_RCD]) ? load[T_RC] - load[T_RCD] : '0;
-    ras_threshold <= (load[T_RC] > load[T_RAS]) ? load[T_RC] - load[T_RAS] : '0;
-    pre_load <= larger(load[T_RP], ras_threshold);
-    pre_load_zero <= load_zero[T_RP] && ras_threshold == '0;
+    rcd_threshold <= act_start - load[T_RCD];
+    ras_threshold <= act_start - load[T_RAS];
+    rcd_limit <= act_start - load[T_RCD] + 1'b1;
+    ras_limit <= act_start - load[T_RAS] + 1'b1;
+    pre_load <= larger(load[T_RP], act_start - load[T_RAS]);
+    pre_load_zero <= load_zero[T_RP] && act_start == load[T_RAS];
     wr_load <= larger(load[T_WR], load[T_RTP]);
     wr_load_zero <= load_zero[T_WR] && load_zero[T_RTP];
   end
@@ -175,8 +191,8 @@ module pc_bank_timers
   always_comb begin
     case (issue_row_op)
       ROW_ACT: begin
-        row_load = load[T_RC];
-        row_load_zero = load_zero[T_RC];
+        row_load = act_start;
+        row_load_zero = act_start_zero;
       end
       ROW_REFPB: begin
         row_load = load[T_RFC_PB];
@@ -204,26 +220,18 @@ module pc_bank_timers
   // A PREA acts on open banks only, so the tRFC of a closed bank is kept.
   count_t act_count [BANK_TIMERS];
   count_t pre_count [BANK_TIMERS];
-  count_t rcd_limit;                               // rcd_threshold + 1, for the current count
-  count_t ras_limit;
-
-  always_ff @(posedge clk) begin
-    rcd_limit <= rcd_threshold + 1'b1;
-    ras_limit <= ras_threshold + 1'b1;
-  end
-
   logic [BANK_TIMERS-1:0] open_next;
   logic [BANK_TIMERS-1:0] act_zero_next;
   logic [BANK_TIMERS-1:0] pre_zero_next;
   logic [BANK_TIMERS-1:0] rcd_done_next;
   logic [BANK_TIMERS-1:0] ras_done_next;
-  logic [BANK_TIMERS-1:0] act_load;
+  logic [BANK_TIMERS-1:0] act_reload;
 
   always_comb begin
     for (int i = 0; i < BANK_TIMERS; i++) begin
-      act_load[i] = (row_bank_command && row_target[i]) || row_refab || (row_prea && bank_open[i]);
-      open_next[i] = (row_act && row_target[i]) || (bank_open[i] && !act_load[i]);
-      if (act_load[i]) begin
+      act_reload[i] = (row_bank_command && row_target[i]) || row_refab || (row_prea && bank_open[i]);
+      open_next[i] = (row_act && row_target[i]) || (bank_open[i] && !act_reload[i]);
+      if (act_reload[i]) begin
         act_zero_next[i] = row_load_zero;
         rcd_done_next[i] = row_load_within_rcd;
         ras_done_next[i] = row_load_within_ras;
@@ -256,7 +264,7 @@ module pc_bank_timers
       all_closed_ready <= 1'b0;
     end else begin
       for (int i = 0; i < BANK_TIMERS; i++) begin
-        if (act_load[i]) begin
+        if (act_reload[i]) begin
           act_count[i] <= row_load;
         end else begin
           act_count[i] <= decrement(act_count[i]);

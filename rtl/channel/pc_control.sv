@@ -34,8 +34,9 @@ module pc_control
   localparam int DEPTH = 8;
   localparam int MARK_W = 5;
   localparam int GROUP_SIDS = BANK_TIMERS / BANKS_PER_SID;
-  localparam int ROW_ENTRY_W = MARK_W + TIMER_INDEX_W + STREAM_ROW_W;
-  localparam int COL_ENTRY_W = 1 + TIMER_INDEX_W + STREAM_COL_W;
+  localparam int COL_TAIL_W = STREAM_COL_W - COL_OP_W - SID_W - BANK_W;   // row, col, pattern, invert, seq
+  localparam int ROW_ENTRY_W = MARK_W + TIMER_INDEX_W + ROW_OP_W + SEQ_W;
+  localparam int COL_ENTRY_W = 1 + TIMER_INDEX_W + COL_OP_W + COL_TAIL_W;
 
   // ARRIVING WORDS
   logic [SID_W:0] row_sid_offset;
@@ -77,7 +78,10 @@ module pc_control
   end
 
   // QUEUES
+  // Entries keep the timer index in place of SID and bank, and a row entry
+  // keeps the row of an ACT in the field that a PRE uses for its last column.
   logic [MARK_W-1:0] row_push_mark;
+  logic [SEQ_W-1:0] row_push_field;
   logic row_pop;
   logic col_pop;
   logic [DEPTH-1:0][ROW_ENTRY_W-1:0] row_entry;
@@ -96,7 +100,7 @@ module pc_control
     .clk(clk),
     .rst(rst),
     .push(row_push),
-    .push_data({row_push_mark, row_index, row}),
+    .push_data({row_push_mark, row_index, row.op, row_push_field}),
     .pop(row_pop),
     .flag_set('0),
     .flag_clear('0),
@@ -113,7 +117,7 @@ module pc_control
     .clk(clk),
     .rst(rst),
     .push(col_valid),
-    .push_data({!col_usable, col_index, col}),
+    .push_data({!col_usable, col_index, col.op, col[COL_TAIL_W-1:0]}),
     .pop(col_pop),
     .flag_set(col_hit_set),
     .flag_clear(col_hit_clear),
@@ -133,13 +137,25 @@ module pc_control
   logic [2*DEPTH-1:0][TIMER_INDEX_W-1:0] queued_index;
   logic queues_empty;
 
-  assign {row_head_mark, row_head_index, row_head} = row_entry[0];
+  assign row_push_field = (row.op == ROW_ACT) ? SEQ_W'(row.row) : row.last_col_seq;
+
+  always_comb begin
+    logic [SEQ_W-1:0] field;
+
+    {row_head_mark, row_head_index, row_head.op, field} = row_entry[0];
+    row_head.sid = sid_base + SID_W'(row_head_index >> BANK_W);
+    row_head.bank = row_head_index[BANK_W-1:0];
+    row_head.row = field[ROW_W-1:0];
+    row_head.last_col_seq = field;
+  end
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      {col_ghost[i], col_word_index[i], col_word[i]} = col_entry[i];
-      queued_valid[i] = row_entry_valid[i] && row_entry[i][STREAM_ROW_W-1 -: ROW_OP_W] != ROW_PREA;
-      queued_index[i] = row_entry[i][STREAM_ROW_W +: TIMER_INDEX_W];
+      {col_ghost[i], col_word_index[i], col_word[i].op, col_word[i][COL_TAIL_W-1:0]} = col_entry[i];
+      col_word[i].sid = sid_base + SID_W'(col_word_index[i] >> BANK_W);
+      col_word[i].bank = col_word_index[i][BANK_W-1:0];
+      queued_valid[i] = row_entry_valid[i] && row_entry[i][SEQ_W +: ROW_OP_W] != ROW_PREA;
+      queued_index[i] = row_entry[i][SEQ_W + ROW_OP_W +: TIMER_INDEX_W];
       queued_valid[DEPTH+i] = col_entry_valid[i] && !col_ghost[i];
       queued_index[DEPTH+i] = col_word_index[i];
     end
