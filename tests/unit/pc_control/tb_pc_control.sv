@@ -790,6 +790,15 @@ module tb_pc_control;
     for (int i = 0; i < 4; i++) begin
       expect_true(col_times[first_col + 3 * i + 1] - col_times[first_col + 3 * i] >= 3, "RD after WR of its group tWTR_L apart");
     end
+    $display("  tRCD and tRAS above tRC");
+    tight = HI;
+    tight[T_RCD] = 40;
+    tight[T_RAS] = 60;
+    tight[T_RC] = 30;
+    timing_setting = timing_set(tight);
+    run_cycles(400);
+    traffic(200, 17, 1, 4);
+    step_end();
     refresh_enable_setting = 1'b1;
     tick_period = 90;
     hold_pulses = 1'b1;
