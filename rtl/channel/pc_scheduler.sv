@@ -10,7 +10,7 @@ module pc_scheduler
   input  logic run,                                         // recovery done
   input  logic recovery_prea,
   input  logic recovery_refab,
-  input  logic fail_hold,
+  input  logic fail_hold,                                   // from a register
 
   // ROW QUEUE HEAD
   input  logic row_head_valid,
@@ -82,16 +82,6 @@ module pc_scheduler
 
   localparam int GROUP_W = TIMER_INDEX_W - 2;
 
-  logic hold;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hold <= 1'b0;
-    end else begin
-      hold <= fail_hold;
-    end
-  end
-
   // ISSUE REGISTER DECODE
   logic issued_act;
   logic issued_pre;
@@ -136,7 +126,7 @@ module pc_scheduler
 
   assign col_go = run && col_head_valid && !col_head_ghost && col_head_hit && ready_col[col_index]
                   && ccd_s_ok && ccd_l_ok[col_group]
-                  && (col_is_rd ? (wtr_s_ok && wtr_l_ok[col_group] && !hold) : rtw_ok)
+                  && (col_is_rd ? (wtr_s_ok && wtr_l_ok[col_group] && !fail_hold) : rtw_ok)
                   && !col_blocked_by_issue;
 
   // ROW CANDIDATES

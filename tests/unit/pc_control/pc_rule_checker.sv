@@ -77,7 +77,7 @@ module pc_rule_checker
   longint first_tick;
   int window_ticks;
   int window_period;
-  logic hold_history [2];
+  logic hold_before;
 
   // EXPECTED STREAMS
   row_record_t rows_waiting [$];
@@ -110,8 +110,7 @@ module pc_rule_checker
     last_refpb_any = LONG_AGO;
     last_refab = LONG_AGO;
     first_tick = -1;
-    hold_history[0] = 1'b0;
-    hold_history[1] = 1'b0;
+    hold_before = 1'b0;
   end
 
   function automatic int param(input int p);
@@ -255,7 +254,7 @@ module pc_rule_checker
       count_rd++;
       at_least(last_wr_any, T_WTR_S, "tWTR_S");
       at_least(last_wr_group[g], T_WTR_L, "tWTR_L");
-      if (hold_history[1]) fail("RD issued under fail_hold");
+      if (hold_before) fail("RD issued under fail_hold");
       last_rd[b] = now;
       last_rd_any = now;
     end else begin
@@ -368,8 +367,7 @@ module pc_rule_checker
       end
     end
     refresh_window();
-    hold_history[1] = hold_history[0];
-    hold_history[0] = fail_hold;
+    hold_before = fail_hold;
   end
 
   function automatic int pending();
