@@ -254,6 +254,12 @@ module tb_pc_control;
       expect_true(prea_since_request, "maint_ack before a PREA");
     end
     if (sid_error) sid_errors++;
+    if (!rst && cycle > 2) begin
+      expect_true(!$isunknown({issue_row_valid, issue_col_valid, row_credit, col_credit, maint_req, maint_ack, idle,
+                               busy, ready, sid_error}), "control output unknown");
+      if (issue_row_valid) expect_true(!$isunknown(issue_row), "row command unknown");
+      if (issue_col_valid) expect_true(!$isunknown(issue_col), "column command unknown");
+    end
   end
 
   // GENERATOR
