@@ -281,8 +281,11 @@ module pc_bank_timers
       ready_col <= open_next & rcd_done_next;
       ready_pre <= pre_zero_next & (~open_next | ras_done_next);
       ready_closed <= ~open_next & act_zero_next;
-      all_pre_ready <= &(pre_zero_next & (~open_next | ras_done_next));
-      all_closed_ready <= &(~open_next & act_zero_next);
+      // Taken from the ready bits a cycle late, since the wide AND does not fit
+      // behind the next state. Any command in the issue register clears them
+      // for that cycle, which covers what the late bits miss.
+      all_pre_ready <= &ready_pre && !issue_col_valid && !row_act;
+      all_closed_ready <= &ready_closed && !issue_row_valid && !issue_col_valid;
     end
   end
 

@@ -50,6 +50,8 @@ module pc_rule_checker
   int count_rd = 0;
   int count_wr = 0;
   longint now = 0;
+  real widest_gap = 0.0;                           // in ticks, against the window in ticks
+  int widest_window = 0;
 
   // STACK STATE
   logic bank_open [BANK_TIMERS];
@@ -210,6 +212,10 @@ module pc_rule_checker
         at_least(last_refab, T_RFC_AB, "tRFCab to REFpb");
         at_least(last_refpb[b], T_RFC_PB, $sformatf("tRFCpb to REFpb bank %0d", b));
         check_not_queued(b, "REFpb");
+        if (first_tick >= 0 && real'(now - last_refresh[b]) / real'(window_period) > widest_gap) begin
+          widest_gap = real'(now - last_refresh[b]) / real'(window_period);
+          widest_window = window_ticks;
+        end
         last_refpb[b] = now;
         last_refpb_any = now;
         last_refresh[b] = now;

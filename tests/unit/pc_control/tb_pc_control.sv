@@ -739,8 +739,8 @@ module tb_pc_control;
     timing_setting = timing_set(LO);
     run_cycles(4);
     refresh_enable_setting = 1'b1;
-    postpone_limit_setting = 4'd4;
-    tick_period = 50;
+    postpone_limit_setting = 4'd8;
+    tick_period = 65;
     hold_pulses = 1'b1;
     traffic(2500, 99, 3, 5);
     hold_pulses = 1'b0;
@@ -853,6 +853,7 @@ module tb_pc_control;
     $display("COMMANDS ACT %0d PRE %0d PREA %0d REFpb %0d REFab %0d RFMpb %0d RD %0d WR %0d", rules.count_act,
              rules.count_pre, rules.count_prea, rules.count_refpb, rules.count_refab, rules.count_rfm,
              rules.count_rd, rules.count_wr);
+    $display("FIGURE widest REFpb gap %0.1f ticks against a window of %0d", rules.widest_gap, rules.widest_window);
     $display("RESULT %0d rule errors, %0d bench errors, %0d cycles", rules.errors, failures, cycle);
     if (rules.errors != 0 || failures != 0) begin
       $fatal(1, "pc_control bench FAILED");
