@@ -301,8 +301,8 @@ module pc_bank_timers
   end
 
   // ACTIVATION COUNTS
-  // A reset starts every count at zero; the REFab of the recovery refreshes
-  // every row. One incrementer serves all banks.
+  // A reset starts every count at zero, because the REFab of the recovery
+  // refreshes every row. One incrementer serves all banks.
   logic [RAA_W-1:0] raa_count [BANK_TIMERS];
   logic [RAA_W-1:0] raa_issued;
   logic [RAA_W-1:0] raa_incremented;

@@ -24,7 +24,7 @@ module pc_cmd_queue #(
   assign valid_shifted = pop ? (entry_valid >> 1) : entry_valid;
   assign flag_updated = (entry_flag | flag_set) & ~flag_clear;
 
-  // A word pushed into a full queue without a pop is lost; the credits prevent it.
+  // A word pushed into a full queue without a pop is lost, which the credits prevent.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       if (i == 0) begin

@@ -359,7 +359,7 @@ module pc_control
   );
 
   // CREDITS
-  // A dropped row word returns its credit too; when that meets a freed entry in
+  // A dropped row word returns its credit too. When that meets a freed entry in
   // one cycle, the extra credit waits in a small count.
   logic [3:0] row_credit_owed;
 

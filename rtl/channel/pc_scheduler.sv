@@ -182,7 +182,7 @@ module pc_scheduler
   assign recovery_prea_go = recovery_prea && all_pre_ready && !issue_row_valid && !issue_col_valid;
 
   // ROW PICK
-  // Maintenance goes first; it is rare and each kind is spaced by its own timer.
+  // Maintenance goes first, since it is rare and each kind is spaced by its own timer.
   logic row_go;
   dfi_row_cmd_t row_pick;
   logic [TIMER_INDEX_W-1:0] row_pick_index;
