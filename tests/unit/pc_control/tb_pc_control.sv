@@ -42,7 +42,7 @@ module tb_pc_control;
   int tick_period;
 
   // SETTINGS
-  // The sequence sets these on the rising edge; the inputs follow on the falling one.
+  // The sequence sets these on the rising edge, and the inputs follow on the falling one.
   logic rst_setting;
   logic hold_setting;
   logic [TIMING_PARAMS*TIMING_W-1:0] timing_setting;
