@@ -199,7 +199,17 @@ tRC, 4 tRTP, 5 tWR (WR command to PRE), 6 tCCD_S, 7 tCCD_L, 8 tRRD_S, 9
 tRRD_L, 10 tWTR_S (WR command to RD), 11 tWTR_L, 12 tRTW (RD to WR), 13
 tFAW, 14 tRFCpb, 15 tRFCab, 16 tRREFD (refresh to refresh), 17 tRFM, 18 RL,
 19 WL. Their reset values are the defaults in the table of the section
-Default timing. A value of 0 acts as 1.
+Default timing. A value of 0 acts as 1, and WL outside 2 to 16 is clamped to
+that range. A postpone limit or RAAIMT of 0 acts as 1. A repair entry whose
+lane is 38 or above acts as disabled. A ``cfg_req`` while the channel domain
+is in reset gets no ``cfg_ack``, and a write returns the old value on
+``cfg_rdata``. An ERRORS write in the same cycle as a new error leaves the
+error set.
+
+The credit, maintenance and status outputs of the partition are register
+outputs. ``refresh_tick``, ``fail_hold`` and the stream words pass an input
+register in the partition, so a RD can still enter the issue register in the
+cycle after ``fail_hold`` arrives at the pin, and never later.
 
 AHB-Lite port and register map
 ------------------------------
@@ -246,7 +256,9 @@ word 1 ``[14:0] row_first``; word 2 ``[14:0] row_last``; word 3 ``[4:0]
 col_first, [12:8] col_last``. The ranges and the program live in the channel
 domain and are reached through the bridge.
 
-``irq`` is ``CONFIG[2]`` AND the OR of the IRQ bits.
+``irq`` is ``CONFIG[2]`` AND the OR of the IRQ bits. The ``hclk`` side keeps
+a copy of ``CONFIG[2]`` from every CONFIG write answered OKAY. A new IRQ event
+wins over a write-one-to-clear of the same bit in the same cycle.
 
 Test program
 ------------
@@ -362,7 +374,21 @@ maintenance; outside a step it issues at once.
 
 Each bank counts its ACTs. Before an ACT to a bank whose count has reached
 RAAIMT, the PC sends RFMpb to that bank, which resets its count. The bank is
-closed at that point, so RFM never needs maintenance.
+closed at that point, so RFM never needs maintenance. The counts restart at
+zero after ``rst_n``, because the recovery REFab refreshes every row.
+
+A command counts as queued for the REFpb rule once it was taken in an earlier
+cycle than the refresh decision. Banks are refreshed in round order, and a
+bank may be refreshed one place ahead of its turn while the bank at its turn
+is busy. The maintenance acknowledge pulses while ``cmd_maint_req`` is still
+high, and the request falls in the next cycle. The acknowledge follows a
+stream PREA that issued while the request was raised, and a PC raises the
+request only while a bank is open or a command is queued. A generator that
+has stopped still answers a request with PREA.
+
+PRE and PREA wait only for columns issued since the last PREA, because
+sequence numbers restart with every step. Every PRE closes a row that had a
+column since the last PREA, and the SID and bank fields of PREA are ignored.
 
 Timing rules at the DFI port
 ----------------------------
@@ -383,6 +409,8 @@ PC. A row and a column command in the same cycle are 0 cycles apart.
 - WR to RD at least tWTR_S, at least tWTR_L in one bank group; RD to WR at
   least tRTW.
 - REFpb to REFpb at least tRREFD; REFab to any ACT or REF at least tRFCab.
+  Before a REFab, every bank keeps tRP after its PRE, tRFCpb after its REFpb
+  and tRFM after its RFMpb.
 - Per-bank refresh: from the first tick on, every bank of the group is
   refreshed at least once in every window of ``(N + 2P) * REFRESH_TICK``
   cycles, where N is the number of banks in the group.
@@ -409,8 +437,11 @@ tRRD_L   4      3      WL         4      3
 Speed-bin switch
 ----------------
 
-Writing BIN starts a switch to the other bin when no step is running
-(otherwise it is refused as for CTRL). While STATUS[7] is set, transfers to
+Writing BIN starts a switch to the other bin when no step, flush or clear is
+running and the channel domain is out of reset (otherwise it is refused as
+for CTRL, and the refusal flag clears with the next BIN write). Writing the
+current bin does nothing. STATUS[7] also reads 1 for a few cycles after the
+engine reset, while the clk_lo root gate closes. While STATUS[7] is set, transfers to
 the channel domain wait and then complete in the new bin, in order. The switch
 holds refresh, waits until every partition and the top have drained, stops
 every trunk and the bridge's channel side, opens the new clock's root gate,
@@ -440,6 +471,11 @@ A running step runs to its end, the bin and the clocks are unchanged, and the
 channel side of the bridge returns to idle. Every register at 0x0004 and above
 other than STATUS, IRQ and BIN lives in the channel domain and keeps its
 value.
+
+STATUS[5] is set about one channel cycle and two or three ``hclk`` cycles
+after ``rst_n`` falls. An AHB transfer whose address phase falls while the
+slave's own reset synchronizer is still releasing after ``hresetn`` gets wait
+states and is then served. ``ahb_hreadyout`` is high during ``hresetn``.
 
 Both resets together form the engine reset, which also resets the clock
 control: it selects clk_hi with both root gates open, and the bin control
