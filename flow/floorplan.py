@@ -34,7 +34,7 @@ X_GRID = 0.432                  # common multiple of the site width and the M5 p
 PIN_LAYER_VERTICAL = "M5"
 PIN_LAYER_HORIZONTAL = "M4"
 PIN_PITCH_VERTICAL = 0.048
-PIN_PITCH_HORIZONTAL = 0.048
+PIN_PITCH_HORIZONTAL = 0.048    # M4 tracks
 PIN_OFFSET = 0.012
 PIN_WIDTH = 0.024
 PIN_DEPTH = 0.2
@@ -67,7 +67,7 @@ def snap_near(value, grid):
 
 # READERS
 def read_lef_sizes(paths):
-    sizes, classes, site = {}, {}, None
+    sizes, classes = {}, {}
     for path in paths:
         macro = None
         for line in Path(path).read_text().splitlines():
@@ -82,8 +82,6 @@ def read_lef_sizes(paths):
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-            elif words[0] == "SITE" and macro is None and site is None and len(words) > 1:
-                site = words[1]
     return sizes, classes
 
 
@@ -154,7 +152,7 @@ def port_bits(ports):
         if name not in table:
             sys.exit(f"floorplan: port {name} is missing")
         return table[name]
-    return table, bits_of
+    return bits_of
 
 
 def spread(names, start, end, pitch, offset):
@@ -177,7 +175,7 @@ def partition_plan(ports, instances, sizes, classes, site_height, scan_exclude):
     margin_x, margin_y = PARTITION_MARGIN
     width = core_width + 2 * margin_x
     height = core_height + 2 * margin_y
-    table, bits_of = port_bits(ports)
+    bits_of = port_bits(ports)
 
     dfi = []
     for pc in range(PCS_PER_CHANNEL):
@@ -297,7 +295,7 @@ def top_plan(ports, instances, sizes, classes, site_height, partition, scan_excl
     check_overlaps(macros, width, height)
 
     # pins
-    table, bits_of = port_bits(ports)
+    bits_of = port_bits(ports)
     partition_pins = {pin["name"]: pin["x"] for pin in partition["pins"] if pin["edge"] == "south"}
     pins = []
     for column, x in enumerate(columns):

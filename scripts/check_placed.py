@@ -48,7 +48,7 @@ class Def:
                 if statement.startswith("-"):
                     getattr(self, "read_" + section.lower())(statement)
 
-    def point(self, statement, key):
+    def point(self, statement):
         match = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
         if not match:
             return None
@@ -56,7 +56,7 @@ class Def:
 
     def read_components(self, statement):
         words = statement.split()
-        place = self.point(statement, "PLACED")
+        place = self.point(statement)
         x, y, orient = place if place else (None, None, None)
         self.components[unescape(words[1])] = (words[2], x, y, orient)
 
@@ -64,7 +64,7 @@ class Def:
         name = unescape(statement.split()[1])
         self.pin_layers[name].update(re.findall(r"\+\s*LAYER\s+(\S+)", statement))
         layer = re.search(r"\+\s*LAYER\s+(\S+)", statement)
-        place = self.point(statement, "PLACED")
+        place = self.point(statement)
         if place:
             self.pins[name] = (layer.group(1) if layer else None, place[0], place[1])
         else:
