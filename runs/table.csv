@@ -4,3 +4,4 @@ r02_partition_second_place,hte_channel,placement,-0.020,-0.020,not timed,0.098,n
 r03_top_unconstrained,sabaean_hte,global placement (stopped),,,not timed,,not routed,27581 um2 cells and scan in 1766.0 x 163.1 um
 r04_top_placed,sabaean_hte,placement,-1.845,-5310.000,not timed,0.100,not routed,215197 um2 with macros in 1766.0 x 163.1 um
 r05_top_regions,sabaean_hte,global placement (stopped),,,not timed,0.100,not routed,final HPWL 112117000 um against 2247000 um without regions
+r06_partition_committed_rtl,hte_channel,placement,0.000,0.000,not timed,0.099,not routed,11733 um2 cells in 412.99 x 49.68 um
