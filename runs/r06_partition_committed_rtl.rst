@@ -19,9 +19,9 @@ SLVT share                2.9%        6.8%
 ========================= =========== ===========
 
 Every item of ``scripts/check_placed.py`` passed (12 of 12), with both chains
-traced. ``signoff run --early`` on a placed DEF of the RTL one edit earlier (17,241
-scan flops against 17,239), from a
-scratch build gave SIGNOFF PARTIAL, with lock, placement (taps), exceptions,
-constrained and sdc passing. The box is still 2.4 times the plan's, as r01 says.
+traced. ``signoff run --early`` on a placed DEF of the RTL one edit earlier
+(17,241 scan flops against 17,239), from a scratch build gave SIGNOFF PARTIAL,
+with lock, placement (taps), exceptions, constrained and sdc passing. The box
+is still 2.4 times the plan's, as r01 says.
 
 Not checked: hold (no clock tree yet) and routing.
