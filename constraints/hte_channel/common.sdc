@@ -1,7 +1,7 @@
 # ENVIRONMENT
 set_load 2.0 [all_outputs]
 # The abstract's timing model would count a driving cell into every arc, so the views are written without one.
-if {![info exists abstract_views] || !$abstract_views} {
+if {![info exists ::abstract_views] || !$::abstract_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_timing_derate -early 0.95 -cell_delay

@@ -11,11 +11,15 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_hi clk_lo hclk}]
 
 # CLOCK SELECTION
 # Both legs of the PLL clock that the mode does not select are held closed at their gate enables, the state
-# the interlock keeps them in through the mode. Each partition's mux is held alike inside its own views.
+# the interlock keeps them in through the mode.
 set stopped_legs [expr {$selected_clock eq "clk_hi" ? {lo_free lo_trunk} : {hi_free hi_trunk}}]
 foreach leg $stopped_legs {
   set_case_analysis 0 [get_pins u_clk_mux.u_${leg}.u_icg/ENA]
 }
+# The partitions' views carry arcs to both PLL clock pins. The root gate of the clock that the mode does not
+# select is closed, so that pin of every partition is held low, which leaves each partition on the selected
+# clock as its own constraints time it.
+set_case_analysis 0 [get_pins [expr {$selected_clock eq "clk_hi" ? "u_ch*/clk_lo" : "u_ch*/clk_hi"}]]
 # Scan is off in the functional modes: the scan legs close, hclk passes its test bypass and every scan flop
 # takes its D input. The tester holds its shift clock low meanwhile.
 set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]

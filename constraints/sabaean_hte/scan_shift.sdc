@@ -18,6 +18,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_hi clk_lo}]
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 # hclk reaches nothing past the bypass here, so it is held low in place of a delay.
 set_case_analysis 0 [get_ports hclk]
+# The partitions' views carry arcs to their PLL clock pins as well. test_mode closes those legs inside, so
+# the pins are held low and each partition shifts on scan_clk alone.
+set_case_analysis 0 [get_pins {u_ch*/clk_hi u_ch*/clk_lo}]
 
 source [file join $constraints common.sdc]
 
