@@ -149,3 +149,52 @@ name = "scan_out*"
 modes = ["func_lo"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the raw channel reset is released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_sel"]
+to = ["u_clk_mux.hi_stage1", "u_clk_mux.lo_stage1"]
+gated_by = ["u_clk_mux.hi_select", "u_clk_mux.lo_select"]
+reason = "the selection enters each leg's two-stage synchronizer, gated by the other leg's state for the interlock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mux.hi_select", "u_clk_mux.lo_select"]
+to = ["u_clk_mux.hi_stage1", "u_clk_mux.lo_stage1"]
+gated_by = ["clk_sel"]
+reason = "each leg's state enters the other leg's two-stage synchronizer, gated by the mux's select"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk_mux.lo_select"]
+to = ["u_clk_mux.sel_ack"]
+reason = "sel_ack retimes the clk_lo leg's state onto the mux output for the top, whose bin control takes it through two stages of its own; nothing in the partition reads it"
+
+[[crossing]]
+scheme = "other"
+from = ["clk_rst_n"]
+reason = "the engine reset clears the clock control asynchronously; at its release every clock-control flop's D equals its reset value (clk_sel is 0 and the clk_lo leg closed), so the release changes nothing on the first edge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "reserved configuration bits read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no configuration register has a field above bit 14"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

@@ -27,7 +27,7 @@ name = "fakeram_256x64"
 name = "hte_channel"
 lef = "build/hte_channel/abstract/hte_channel.lef"
 gds = "build/hte_channel/final/hte_channel.gds"
-lib = { slow = "build/hte_channel/abstract/hte_channel_slow.lib", fast = "build/hte_channel/abstract/hte_channel_fast.lib" }
+lib = { slow = "build/hte_channel/abstract/hte_channel_slow.lib", typical = "build/hte_channel/abstract/hte_channel_typical.lib", fast = "build/hte_channel/abstract/hte_channel_fast.lib" }
 
 # CLOCKS
 # The PLL clocks keep running in scan_shift, where they reach only the root gates and the leg synchronizers.
@@ -77,3 +77,68 @@ name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+to = ["u_hreset_sync.*", "u_channel_reset_sync.*", "u_bin_ctrl.u_rst_sync.*", "u_root_hi.u_rst_sync.*", "u_root_lo.u_rst_sync.*"]
+reason = "each reset, and the engine reset formed from both, is released through a two-stage reset synchronizer on the clock it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+to = ["u_clk_mux.hi_stage1", "u_clk_mux.hi_select", "u_clk_mux.lo_stage1", "u_clk_mux.lo_select", "u_clk_mux.sel_ack"]
+reason = "the engine reset clears the mux's clock control asynchronously; at its release every such flop's D equals its reset value (the bin is clk_hi and the clk_lo leg closed), so the release changes nothing on the first edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+to = ["u_ch*.rst_n", "u_ch*.clk_rst_n"]
+reason = "each partition takes the raw resets into its own reset synchronizer and clock control, which its own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bin_ctrl.bin"]
+to = ["u_ch*.clk_sel"]
+reason = "each partition takes clk_sel into its own leg synchronizers, which its own sign-off checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bin_ctrl.bin"]
+to = ["u_clk_mux.hi_stage1", "u_clk_mux.lo_stage1"]
+gated_by = ["u_clk_mux.hi_select", "u_clk_mux.lo_select"]
+reason = "the top mux's legs take the bin into two-stage synchronizers, gated by the other leg's state for the interlock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bin_ctrl.hold", "u_bin_ctrl.root_enable", "u_bin_ctrl.bin", "u_bridge.request", "u_bridge.acknowledge", "u_bridge.blocked", "u_bridge.u_blocked_sync.sync_stage2", "u_ch*.clk_sel_ack", "u_clk_mux.sel_ack", "u_root_hi.u_enable_sync.sync_stage2", "u_root_lo.u_enable_sync.sync_stage2", "u_core.u_step.status", "u_core.u_step.drained", "u_core.u_step.step_done_toggle", "u_core.u_step.clear_done_toggle", "u_core.u_step.refused_toggle"]
+reason = "levels and toggles of the bin control, the bridge handshake and the step status each enter a two-stage synchronizer on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_addr", "u_bridge.request_wdata", "u_bridge.request_write"]
+reason = "the bridge holds the request's address and data stable from before its request toggles until the acknowledgement returns, and the channel side takes them when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_rdata", "u_bridge.response_error"]
+reason = "the channel side holds the answer stable from before the acknowledgement toggles, and the hclk side takes it when the synchronized acknowledgement changes"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ch*.cfg_rdata[15]", "u_ch*.cfg_rdata[16]", "u_ch*.cfg_rdata[17]", "u_ch*.cfg_rdata[18]", "u_ch*.cfg_rdata[19]", "u_ch*.cfg_rdata[20]", "u_ch*.cfg_rdata[21]", "u_ch*.cfg_rdata[22]", "u_ch*.cfg_rdata[23]", "u_ch*.cfg_rdata[24]", "u_ch*.cfg_rdata[25]", "u_ch*.cfg_rdata[26]", "u_ch*.cfg_rdata[27]", "u_ch*.cfg_rdata[28]", "u_ch*.cfg_rdata[29]", "u_ch*.cfg_rdata[30]", "u_ch*.cfg_rdata[31]"]
+reason = "reserved configuration bits that every partition ties to zero"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the slave takes single and burst transfers alike and ignores the protection bits"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains through the partitions and the top's flops are stitched after the first global placement"
