@@ -42,7 +42,7 @@ module gen_engine
   input  logic [PCS-1:0] maint_ack
 );
 
-  localparam int PRIME_CYCLES = 40;  // longest wait for the row planner's lead before columns begin
+  localparam int PRIME_CYCLES = 63;  // longest wait for the row planner's lead before columns begin
 
   typedef enum logic [2:0] {
     IDLE,
@@ -108,8 +108,9 @@ module gen_engine
 
   logic [63:36] fetch_data;
   logic walkers_cancel;
+  logic rewind;                      // the row walker takes over the column walker's position
+  logic [306:0] column_walker_copy;
   logic planner_clear;
-  logic close_all;
   logic planner_row_valid;
   stream_row_t planner_row_word;
   logic address_ready;
@@ -189,6 +190,9 @@ module gen_engine
     .fetch_addr(cw_fetch_addr),
     .fetch_grant(cw_fetch_grant),
     .fetch_data(fetch_data),
+    .state_copy(column_walker_copy),
+    .restore(1'b0),
+    .restore_copy('0),
     .ranges(ranges),
     .addr_valid(cw_valid),
     .sid(cw_sid),
@@ -217,6 +221,9 @@ module gen_engine
     .fetch_addr(rw_fetch_addr),
     .fetch_grant(rw_fetch_grant),
     .fetch_data(fetch_data),
+    .state_copy(),
+    .restore(rewind),
+    .restore_copy(column_walker_copy),
     .ranges(ranges),
     .addr_valid(rw_valid),
     .sid(rw_sid),
@@ -235,13 +242,13 @@ module gen_engine
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ROW PLANNING
-  assign planner_clear = start_now | walkers_cancel;
+  assign planner_clear = start_now | walkers_cancel | rewind;
 
   gen_row_planner u_planner (
     .clk(clk),
     .rst(rst),
     .clear(planner_clear),
-    .close_all(close_all),
+    .clear_last(start_now ? 16'hFFFF : col_last),
     .freeze(planner_freeze),
     .walk_valid(rw_valid),
     .walk_sid(rw_sid),
@@ -285,21 +292,22 @@ module gen_engine
 
   // ISSUE
   // Columns begin only once the row planner has a lead, or after a bounded wait, so that ACTs run ahead of
-  // their columns. While a step ends, the column walker only finishes the address it has started, so a stop
-  // lands between addresses.
-  assign col_allowed = (columns_running & ~priming) | columns_draining | (columns_ending & ~cw_op_first);
+  // their columns. For maintenance and at the end, the column walker only finishes the address it has
+  // started. Addresses planned beyond it are dropped, and the row walker restarts from its position after
+  // the maintenance.
+  assign col_allowed = (columns_running & ~priming) | ((columns_draining | columns_ending) & ~cw_op_first);
   assign col_issue = col_allowed & cw_valid & address_ready & col_credit_ok;
   assign address_issued = col_issue & (~cw_two_ops | ~cw_op_first);
   assign prea_now = (state == PAUSE_CLOSE || state == END_CLOSE) && !rows_pending && row_credit_ok;
-  assign close_all = prea_now;
   assign row_taken = planner_row_valid | prea_now;
   assign walkers_cancel = state == END_CLOSE && prea_now;
+  assign rewind = state == PAUSE_WAIT && !maint_open && !stopping && !cw_finished;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       priming <= 1'b0;
       prime_count <= '0;
-    end else if (start_now || (state == PAUSE_WAIT && !maint_open && !stopping && !cw_finished)) begin
+    end else if (start_now || rewind) begin
       priming <= 1'b1;
       prime_count <= 6'(PRIME_CYCLES);
     end else if (priming) begin
@@ -331,7 +339,7 @@ module gen_engine
       PAUSE_DRAIN: begin
         if (stopping || cw_finished) begin
           state_next = END_DRAIN;
-        end else if (!address_ready) begin
+        end else if (!(cw_valid && !cw_op_first)) begin
           state_next = PAUSE_CLOSE;
         end
       end

@@ -2,14 +2,14 @@
 module gen_row_planner
   import hte_pkg::*;
 #(
-  parameter int LOOKAHEAD = 32,      // addresses whose rows may be opened ahead of their columns
-  parameter int PRIME_DEPTH = 24,    // lead at which a new run of columns may begin
+  parameter int LOOKAHEAD = 64,      // addresses whose rows may be opened ahead of their columns
+  parameter int PRIME_DEPTH = 48,    // lead at which a new run of columns may begin
   parameter int ROW_QUEUE_DEPTH = 4   // addresses whose PRE and ACT wait for row credits
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic clear,
-  input  logic close_all,            // a PREA leaves this cycle
+  input  logic clear,                // every bank closed and nothing planned
+  input  logic [SEQ_W-1:0] clear_last,  // sequence number of the last column already sent
   input  logic freeze,
 
   // ROW WALKER
@@ -50,7 +50,6 @@ module gen_row_planner
   logic lookup_open;
   logic [ROW_W-1:0] lookup_open_row;
   logic [SEQ_W-1:0] lookup_open_last;
-  logic lookup_pending;              // the open state comes from an address still in the emit stage
 
   // EMIT STAGE
   logic emit_valid;
@@ -75,13 +74,13 @@ module gen_row_planner
   logic [ROW_W-1:0] queue_row [ROW_QUEUE_DEPTH];
   logic [ROW_W-1:0] queue_open_row [ROW_QUEUE_DEPTH];
   logic [SEQ_W-1:0] queue_open_last [ROW_QUEUE_DEPTH];
-  logic [ROW_QUEUE_DEPTH-1:0] queue_pre;
+  logic [ROW_QUEUE_DEPTH-1:0] queue_pre_due;  // the entry's PRE has still to go
   logic [QUEUE_POINTER_W-1:0] queue_write;
   logic [QUEUE_POINTER_W-1:0] queue_read;
   logic [QUEUE_POINTER_W:0] queue_count;
   logic queue_room;
-  logic head_pre_sent;
-  logic head_pre_now;
+  logic pre_found;
+  logic [QUEUE_POINTER_W-1:0] pre_slot;
   logic head_pop;
 
   logic [SEQ_W-1:0] walk_count;       // sequence number of the last column of the addresses taken so far
@@ -109,39 +108,59 @@ module gen_row_planner
   assign need_act = ~emit_open | ~emit_row_match;
   assign window_full = window_count == (POINTER_W + 1)'(LOOKAHEAD);
   assign queue_room = queue_count != (QUEUE_POINTER_W + 1)'(ROW_QUEUE_DEPTH);
-  assign emit_done = emit_valid & ~freeze & ~window_full & queue_room & ~(need_pre & emit_blocked);
+  assign emit_done = emit_valid & ~freeze & ~window_full & (queue_room | ~need_act) & ~(need_pre & emit_blocked);
   assign emit_take = ~emit_valid | emit_done;
   assign lookup_move = lookup_valid & emit_take;
   assign walk_take = walk_valid & (~lookup_valid | emit_take) & ~clear;
 
   // ROW QUEUE
+  // The PREs in the queue go out ahead of the ACTs, oldest first, unless an older entry holds the
+  // same bank. The partition's in-order row queue then runs the precharges of a bank-group
+  // rotation together instead of one PRE, tRP and ACT per bank in turn.
   always_ff @(posedge clk) begin
     if (emit_done && need_act) begin
       queue_id[queue_write] <= emit_id;
       queue_row[queue_write] <= emit_row;
       queue_open_row[queue_write] <= emit_open_row;
       queue_open_last[queue_write] <= emit_open_last;
-      queue_pre[queue_write] <= need_pre;
+    end
+  end
+
+  always_comb begin
+    pre_found = 1'b0;
+    pre_slot = queue_read;
+    for (int age = 0; age < ROW_QUEUE_DEPTH; age++) begin
+      logic [QUEUE_POINTER_W-1:0] slot;
+      logic older_same_bank;
+      slot = queue_read + QUEUE_POINTER_W'(age);
+      older_same_bank = 1'b0;
+      for (int older = 0; older < age; older++) begin
+        older_same_bank = older_same_bank | (queue_id[queue_read + QUEUE_POINTER_W'(older)] == queue_id[slot]);
+      end
+      if (!pre_found && age < int'(queue_count) && queue_pre_due[slot] && !older_same_bank) begin
+        pre_found = 1'b1;
+        pre_slot = slot;
+      end
     end
   end
 
   assign rows_pending = queue_count != '0;
   assign row_valid = rows_pending & credit_ok;
-  assign head_pre_now = queue_pre[queue_read] & ~head_pre_sent;
-  assign head_pop = row_valid & ~head_pre_now;
+  assign head_pop = row_valid & ~pre_found;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
-      head_pre_sent <= 1'b0;
+      queue_pre_due <= '0;
     end else begin
       if (emit_done && need_act) begin
         queue_write <= queue_write + QUEUE_POINTER_W'(1);
+        queue_pre_due[queue_write] <= need_pre;
       end
-      if (row_valid) begin
-        head_pre_sent <= head_pre_now;
+      if (row_valid && pre_found) begin
+        queue_pre_due[pre_slot] <= 1'b0;
       end
       if (head_pop) begin
         queue_read <= queue_read + QUEUE_POINTER_W'(1);
@@ -152,14 +171,16 @@ module gen_row_planner
   end
 
   always_comb begin
-    row_word.sid = queue_id[queue_read][ID_W-1:BANK_W];
-    row_word.bank = queue_id[queue_read][BANK_W-1:0];
-    if (head_pre_now) begin
+    if (pre_found) begin
       row_word.op = ROW_PRE;
-      row_word.row = queue_open_row[queue_read];
-      row_word.last_col_seq = queue_open_last[queue_read];
+      row_word.sid = queue_id[pre_slot][ID_W-1:BANK_W];
+      row_word.bank = queue_id[pre_slot][BANK_W-1:0];
+      row_word.row = queue_open_row[pre_slot];
+      row_word.last_col_seq = queue_open_last[pre_slot];
     end else begin
       row_word.op = ROW_ACT;
+      row_word.sid = queue_id[queue_read][ID_W-1:BANK_W];
+      row_word.bank = queue_id[queue_read][BANK_W-1:0];
       row_word.row = queue_row[queue_read];
       row_word.last_col_seq = '0;
     end
@@ -176,9 +197,12 @@ module gen_row_planner
   assign walk_last = {walk_low_sum[8] ? walk_high_next : walk_count[15:8], walk_low_sum[7:0]};
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       walk_count <= 16'hFFFF;
       walk_high_next <= 8'h00;
+    end else if (clear) begin
+      walk_count <= clear_last;
+      walk_high_next <= clear_last[15:8] + 8'd1;
     end else begin
       walk_count <= walk_last;
       if (walk_low_sum[8]) begin
@@ -196,7 +220,6 @@ module gen_row_planner
         lookup_id <= walk_id;
         lookup_row <= walk_row;
         lookup_last <= walk_last;
-        lookup_pending <= forward_lookup | (forward_emit & ~emit_done);
         if (forward_lookup) begin
           lookup_open <= 1'b1;
           lookup_open_row <= lookup_row;
@@ -206,17 +229,12 @@ module gen_row_planner
           lookup_open_row <= emit_row;
           lookup_open_last <= emit_last;
         end else begin
-          lookup_open <= bank_open[walk_id] & ~close_all;
+          lookup_open <= bank_open[walk_id];
           lookup_open_row <= bank_row[walk_id];
           lookup_open_last <= bank_last[walk_id];
         end
-      end else begin
-        if (lookup_move) begin
-          lookup_valid <= 1'b0;
-        end
-        if (close_all) begin
-          lookup_open <= lookup_open & lookup_pending;
-        end
+      end else if (lookup_move) begin
+        lookup_valid <= 1'b0;
       end
     end
   end
@@ -241,24 +259,19 @@ module gen_row_planner
         emit_id <= lookup_id;
         emit_row <= lookup_row;
         emit_last <= lookup_last;
-        emit_open <= lookup_open & ~close_all;
+        emit_open <= lookup_open;
         emit_row_match <= lookup_open_row == lookup_row;
         emit_open_row <= lookup_open_row;
         emit_open_last <= lookup_open_last;
-      end else begin
-        if (emit_done) begin
-          emit_valid <= 1'b0;
-        end
-        if (close_all) begin
-          emit_open <= 1'b0;
-        end
+      end else if (emit_done) begin
+        emit_valid <= 1'b0;
       end
     end
   end
 
   // TABLE UPDATE
   always_ff @(posedge clk) begin
-    if (rst || clear || close_all) begin
+    if (rst || clear) begin
       bank_open <= '0;
     end else if (emit_done) begin
       bank_open[emit_id] <= 1'b1;

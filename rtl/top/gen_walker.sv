@@ -2,12 +2,18 @@
 module gen_walker
   import hte_pkg::*;
 #(
-  parameter bit COLUMN_SIDE = 1'b0   // steps through both operations of an address and executes WAIT
+  parameter bit COLUMN_SIDE = 1'b0,  // steps through both operations of an address and executes WAIT
+  parameter int STATE_W = 307
 ) (
   input  logic clk,
   input  logic rst,
   input  logic start,
   input  logic cancel,
+
+  // COPY OF THE WHOLE WALKER, so the row walker can take over the column walker's position
+  output logic [STATE_W-1:0] state_copy,
+  input  logic restore,
+  input  logic [STATE_W-1:0] restore_copy,
 
   // PROGRAM PORT
   output logic fetch_req,
@@ -41,6 +47,15 @@ module gen_walker
   localparam logic [3:0] OPCODE_WAIT = 4'd3;
   localparam logic [1:0] ORDER_ROW_FAST = 2'd1;
   localparam logic [1:0] ORDER_INTERLEAVED = 2'd2;
+  localparam int OWN_W = 200;
+  localparam int NARROW_W = 9;       // copy of a two-bit field counter
+  localparam int ROW_COPY_W = 62;
+  localparam int COL_COPY_W = 18;
+  localparam int SID_AT = OWN_W;
+  localparam int BG_AT = SID_AT + NARROW_W;
+  localparam int BA_AT = BG_AT + NARROW_W;
+  localparam int ROW_AT = BA_AT + NARROW_W;
+  localparam int COL_AT = ROW_AT + ROW_COPY_W;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -64,6 +79,8 @@ module gen_walker
   logic [7:0] wait_low;
   logic [1:0] element_order;
   logic [51:0] element_range;        // registered, so the counters load from a flop
+  logic [25:0] element_first_plus_one;   // {col, row, ba, bg, sid}
+  logic [25:0] element_last_minus_one;
   logic element_down;
   logic [4:0] op0_code;              // {write, pattern, invert}
   logic [4:0] op1_code;
@@ -86,10 +103,13 @@ module gen_walker
   logic [1:0] bg;
   logic [1:0] ba;
   logic [4:0] op_code;
+  logic [OWN_W-1:0] own_copy;
+  logic [51:0] range_word;
 
   // DECODE
   assign opcode = instruction[63:60];
   assign load_element = state == LOAD;
+  assign range_word = ranges[instruction[45:44]];
 
   // NESTING OF THE FIELDS
   always_comb begin
@@ -129,10 +149,15 @@ module gen_walker
     .load(load_element),
     .first(element_range[1:0]),
     .last(element_range[3:2]),
+    .first_plus_one(element_first_plus_one[1:0]),
+    .last_minus_one(element_last_minus_one[1:0]),
     .down(element_down),
     .step(address_advance & ~last_address & step_sid),
     .value(sid),
-    .at_end(sid_end)
+    .at_end(sid_end),
+    .state(state_copy[SID_AT+NARROW_W-1:SID_AT]),
+    .restore(restore),
+    .restore_state(restore_copy[SID_AT+NARROW_W-1:SID_AT])
   );
 
   gen_field_counter #(
@@ -142,10 +167,15 @@ module gen_walker
     .load(load_element),
     .first(element_range[5:4]),
     .last(element_range[7:6]),
+    .first_plus_one(element_first_plus_one[3:2]),
+    .last_minus_one(element_last_minus_one[3:2]),
     .down(element_down),
     .step(address_advance & ~last_address & step_bg),
     .value(bg),
-    .at_end(bg_end)
+    .at_end(bg_end),
+    .state(state_copy[BG_AT+NARROW_W-1:BG_AT]),
+    .restore(restore),
+    .restore_state(restore_copy[BG_AT+NARROW_W-1:BG_AT])
   );
 
   gen_field_counter #(
@@ -155,10 +185,15 @@ module gen_walker
     .load(load_element),
     .first(element_range[9:8]),
     .last(element_range[11:10]),
+    .first_plus_one(element_first_plus_one[5:4]),
+    .last_minus_one(element_last_minus_one[5:4]),
     .down(element_down),
     .step(address_advance & ~last_address & step_ba),
     .value(ba),
-    .at_end(ba_end)
+    .at_end(ba_end),
+    .state(state_copy[BA_AT+NARROW_W-1:BA_AT]),
+    .restore(restore),
+    .restore_state(restore_copy[BA_AT+NARROW_W-1:BA_AT])
   );
 
   gen_field_counter #(
@@ -168,10 +203,15 @@ module gen_walker
     .load(load_element),
     .first(element_range[26:12]),
     .last(element_range[41:27]),
+    .first_plus_one(element_first_plus_one[20:6]),
+    .last_minus_one(element_last_minus_one[20:6]),
     .down(element_down),
     .step(address_advance & ~last_address & step_row),
     .value(row),
-    .at_end(row_end)
+    .at_end(row_end),
+    .state(state_copy[ROW_AT+ROW_COPY_W-1:ROW_AT]),
+    .restore(restore),
+    .restore_state(restore_copy[ROW_AT+ROW_COPY_W-1:ROW_AT])
   );
 
   gen_field_counter #(
@@ -181,18 +221,35 @@ module gen_walker
     .load(load_element),
     .first(element_range[46:42]),
     .last(element_range[51:47]),
+    .first_plus_one(element_first_plus_one[25:21]),
+    .last_minus_one(element_last_minus_one[25:21]),
     .down(element_down),
     .step(address_advance & ~last_address & step_col),
     .value(col),
-    .at_end(col_end)
+    .at_end(col_end),
+    .state(state_copy[COL_AT+COL_COPY_W-1:COL_AT]),
+    .restore(restore),
+    .restore_state(restore_copy[COL_AT+COL_COPY_W-1:COL_AT])
   );
 
   assign bank = {bg, ba};
+
+  // COPY
+  assign own_copy = {state, pc, instruction, loop_active, loop_owner, loop_remaining_high, loop_remaining_low,
+                     wait_high, wait_low, element_order, element_range, element_first_plus_one,
+                     element_last_minus_one, element_down, two_ops, op0_code,
+                     op1_code, op_index, program_error};
+  assign state_copy[OWN_W-1:0] = own_copy;
 
   // SEQUENCER
   always_ff @(posedge clk) begin
     if (rst || cancel) begin
       state <= IDLE;
+    end else if (restore) begin
+      state <= walker_state_t'(restore_copy[OWN_W-1:OWN_W-3]);
+      {pc, instruction, loop_active, loop_owner, loop_remaining_high, loop_remaining_low, wait_high, wait_low,
+       element_order, element_range, element_first_plus_one, element_last_minus_one, element_down, two_ops,
+       op0_code, op1_code, op_index, program_error} <= restore_copy[OWN_W-4:0];
     end else if (start) begin
       state <= FETCH;
       pc <= '0;
@@ -220,7 +277,11 @@ module gen_walker
 
             OPCODE_ELEM: begin
               state <= LOAD;
-              element_range <= ranges[instruction[45:44]];
+              element_range <= range_word;
+              element_first_plus_one <= {range_word[46:42] + 5'd1, range_word[26:12] + 15'd1, range_word[9:8] + 2'd1,
+                                         range_word[5:4] + 2'd1, range_word[1:0] + 2'd1};
+              element_last_minus_one <= {range_word[51:47] - 5'd1, range_word[41:27] - 15'd1, range_word[11:10] - 2'd1,
+                                         range_word[7:6] - 2'd1, range_word[3:2] - 2'd1};
               element_down <= instruction[57];
               element_order <= instruction[59:58];
               two_ops <= instruction[56];
