@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+
+import argparse
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+STEPS = [
+    ("pytest", "make pytest"),
+    ("unit", "make unit"),
+    ("bench", "make bench-signoff"),
+    ("binswitch", "make binswitch"),
+    ("reset", "make reset-sim reset-sim-bad"),
+    ("ci-place", "make ci-place"),
+    ("equivalence", "make equiv-hte_channel"),
+    ("early", "make early-signoff"),
+]
+
+
+# A step named by a key without a colon in signoff/pending is a listed miss. It
+# must still fail, and one that passes fails the suite so that its row goes.
+def listed_misses(pending):
+    misses = {}
+    if not pending.exists():
+        return misses
+    for line in pending.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        if ":" not in key:
+            misses[key] = reason.strip()
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", nargs="*", help="names of the steps to run")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
+    args = parser.parse_args()
+
+    misses = listed_misses(pathlib.Path(args.pending))
+    unknown = [name for name in misses if name not in dict(STEPS)]
+    if unknown:
+        print(f"signoff/pending names steps that do not exist: {' '.join(unknown)}")
+        return 1
+
+    log_dir = ROOT / "build" / "ci"
+    log_dir.mkdir(parents=True, exist_ok=True)
+    passed = 0
+    failed = 0
+    for name, command in STEPS:
+        if args.only and name not in args.only:
+            continue
+        start = time.monotonic()
+        log_path = log_dir / f"{name}.log"
+        with log_path.open("w") as log:
+            result = subprocess.run(command, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        seconds = time.monotonic() - start
+        expected_miss = name in misses
+        if result.returncode == 0 and not expected_miss:
+            passed += 1
+            print(f"PASS {name} ({seconds:.0f} s)")
+        elif result.returncode != 0 and expected_miss:
+            passed += 1
+            print(f"MISS {name} ({seconds:.0f} s), listed: {misses[name]}")
+        else:
+            failed += 1
+            if expected_miss:
+                print(f"FAIL {name} ({seconds:.0f} s): listed as a miss but passed; remove its row")
+            else:
+                print(f"FAIL {name} ({seconds:.0f} s), exit {result.returncode}; last lines of {log_path}:")
+                lines = log_path.read_text(errors="replace").splitlines()
+                for line in lines[-25:]:
+                    print(f"    {line}")
+        sys.stdout.flush()
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
