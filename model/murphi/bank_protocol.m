@@ -22,6 +22,7 @@ const
   PRE_IGNORES_LAST_COL: false;
   PRE_IGNORES_RTP_WR: false;
   LAST_SEQ_KEPT_AT_PREA: false;
+  COLUMNS_PASS_PREA: false;
 
 type
   bank_t: scalarset(BANKS);
@@ -54,7 +55,7 @@ type
     bank: bank_t;
     row: row_t;
     seq: seq_t;
-    acts_ahead: queue_count_t;  -- tag: ACTs to its bank still queued ahead of it
+    preas_ahead: queue_count_t; -- PREAs queued ahead of it
     step: step_t;               -- parity of its step, for the order check only
   end;
 
@@ -70,6 +71,7 @@ type
 
   bank_timers_t: record
     open: boolean;
+    row: row_t;                 -- the open row, which a column compares with its own
     act_wait: time_t;           -- tRP, tRFCpb, tRFM, tRFCab
     col_wait: time_t;           -- tRCD
     ras_wait: time_t;
@@ -111,6 +113,7 @@ var
   refab_ticks: 0..BANKS-1;
   refab_owed: owed_t;
   maint_req: boolean;
+  maint_ack: boolean;
   maint_prea_seen: boolean;
 
   -- STACK
@@ -153,18 +156,38 @@ begin
   undefine col_queue[col_count];
 end;
 
-function queued_acts(b: bank_t): queue_count_t;
+function queued_preas(): queue_count_t;
 var n: queue_count_t;
 begin
   n := 0;
   for i: queue_index_t do
     if i < row_count then
-      if row_queue[i].op = ACT then
-        if row_queue[i].bank = b then n := n + 1; endif;
-      endif;
+      if row_queue[i].op = PREA then n := n + 1; endif;
     endif;
   end;
   return n;
+end;
+
+function column_queued(s: seq_t): boolean;
+begin
+  for i: queue_index_t do
+    if i < col_count then
+      if col_queue[i].seq = s then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+function act_queued(b: bank_t; r: row_t): boolean;
+begin
+  for i: queue_index_t do
+    if i < row_count then
+      if row_queue[i].op = ACT then
+        if row_queue[i].bank = b & row_queue[i].row = r then return true; endif;
+      endif;
+    endif;
+  end;
+  return false;
 end;
 
 function referenced(b: bank_t): boolean;
@@ -340,12 +363,19 @@ function col_ready(): boolean;
 begin
   if col_count = 0 then return false; endif;
   alias w: col_queue[0] do
-    return w.acts_ahead = 0 & timers[w.bank].open & timers[w.bank].col_wait = 0
+    return (COLUMNS_PASS_PREA | w.preas_ahead = 0)
+      & timers[w.bank].open & timers[w.bank].row = w.row & timers[w.bank].col_wait = 0
       & !(w.op = RD & fail_hold);
   end;
 end;
 
 -- GENERATOR
+
+-- The generator takes a request only when it is not being acknowledged.
+function maint_requested(): boolean;
+begin
+  return maint_req & !maint_ack;
+end;
 
 function other_step(s: step_t): step_t;
 var other: step_t;
@@ -376,7 +406,7 @@ begin
 end;
 
 rule "generator starts a step"
-  gen_state = GEN_IDLE & !gen_paused & !maint_req
+  gen_state = GEN_IDLE & !gen_paused & !maint_requested()
 ==>
 begin
   gen_state := GEN_RUN;
@@ -386,7 +416,7 @@ end;
 
 ruleset b: bank_t; r: row_t; op: col_op_t do
   rule "generator takes the next column"
-    gen_state = GEN_RUN & !gen_paused & !maint_req & isundefined(gen_col.seq)
+    gen_state = GEN_RUN & !gen_paused & !maint_requested() & isundefined(gen_col.seq)
     & gen_next_seq < STEP_COLUMNS
   ==>
   begin
@@ -430,7 +460,7 @@ rule "generator sends the column"
   !isundefined(gen_col.seq) & !gen_need_pre & !gen_need_act & col_count < QUEUE_DEPTH
 ==>
 begin
-  gen_col.acts_ahead := queued_acts(gen_col.bank);
+  gen_col.preas_ahead := queued_preas();
   col_queue[col_count] := gen_col;
   col_count := col_count + 1;
   gen_last_seq[gen_col.bank] := gen_col.seq;
@@ -454,7 +484,7 @@ end;
 -- The generator answers a maintenance request with PREA at its next column
 -- boundary, also when it is idle, so the PC sees one PREA after every request.
 rule "generator pauses for maintenance"
-  maint_req & !gen_paused & isundefined(gen_col.seq) & row_count < QUEUE_DEPTH
+  maint_requested() & !gen_paused & isundefined(gen_col.seq) & row_count < QUEUE_DEPTH
 ==>
 begin
   gen_push_prea();
@@ -510,21 +540,16 @@ begin
           cover "ACT passes a held RD" col_count > 0 & fail_hold & col_queue[0].op = RD;
           dram_act(w.bank, w.row);
           timers[w.bank].open := true;
+          timers[w.bank].row := w.row;
           timers[w.bank].col_wait := T_RCD;
           timers[w.bank].ras_wait := T_RAS;
           timers[w.bank].activations := timers[w.bank].activations + 1;
-          for i: queue_index_t do
-            if i < col_count then
-              if col_queue[i].bank = w.bank & col_queue[i].acts_ahead > 0 then
-                col_queue[i].acts_ahead := col_queue[i].acts_ahead - 1;
-              endif;
-            endif;
-          end;
           pop_row();
         endif;
       case PRE:
         dram_pre(w.bank);
         timers[w.bank].open := false;
+        undefine timers[w.bank].row;
         timers[w.bank].act_wait := T_RP;
         pop_row();
       case PREA:
@@ -532,7 +557,15 @@ begin
         for b: bank_t do
           if timers[b].open then
             timers[b].open := false;
+            undefine timers[b].row;
             timers[b].act_wait := T_RP;
+          endif;
+        end;
+        for i: queue_index_t do
+          if i < col_count then
+            if col_queue[i].preas_ahead > 0 then
+              col_queue[i].preas_ahead := col_queue[i].preas_ahead - 1;
+            endif;
           endif;
         end;
         if !LAST_SEQ_KEPT_AT_PREA then undefine last_issued_seq; endif;
@@ -605,6 +638,7 @@ rule "clock"
   & (!tick | tick_allowed())
 ==>
 var refresh_blocked: boolean;
+var busy: boolean;
 begin
   if tick then refresh_tick(); endif;
   fail_hold := hold;
@@ -634,21 +668,23 @@ begin
   end;
 
   -- Maintenance handshake
-  -- The acknowledge releases the generator in the same edge that drops the
-  -- request, so the generator never acts on a request that is being answered.
-  if maint_req then
-    if maint_prea_seen & owed = 0 & refab_owed = 0 then
-      maint_req := false;
-      maint_prea_seen := false;
-      maint_ticks := 0;
-      gen_paused := false;
-    endif;
+  -- The acknowledge pulses while the request is still high, and the request
+  -- falls one cycle later.
+  if maint_ack then
+    gen_paused := false;
+    maint_ack := false;
+    maint_req := false;
+    maint_prea_seen := false;
+    maint_ticks := 0;
+  elsif maint_req then
+    maint_ack := maint_prea_seen & owed = 0 & refab_owed = 0;
   else
+    busy := row_count > 0 | col_count > 0 | exists b: bank_t do timers[b].open endexists;
     if refresh_mode = PER_BANK then
       refresh_blocked := forall b: bank_t do !refreshable(b) endforall;
-      maint_req := owed >= POSTPONE & refresh_blocked;
+      maint_req := busy & owed >= POSTPONE & refresh_blocked;
     else
-      maint_req := refab_owed > 0;
+      maint_req := busy & refab_owed > 0;
     endif;
   endif;
 
@@ -681,6 +717,7 @@ begin
 
   for b: bank_t do
     timers[b].open := false;
+    undefine timers[b].row;
     timers[b].act_wait := 0;
     timers[b].col_wait := 0;
     timers[b].ras_wait := 0;
@@ -702,6 +739,7 @@ begin
   refab_ticks := 0;
   refab_owed := 0;
   maint_req := false;
+  maint_ack := false;
   maint_prea_seen := false;
 
   checked_step := gen_step;
@@ -722,6 +760,24 @@ end;
 
 liveness "every queued command issues"
   gen_state = GEN_IDLE & isundefined(gen_col.seq) & row_count = 0 & col_count = 0;
+
+-- A column whose row is closed and whose ACT is no longer queued would wait
+-- for ever, and every column behind it too.
+invariant "every queued column can still find its row"
+  forall i: queue_index_t do
+    i < col_count ->
+      (timers[col_queue[i].bank].open & timers[col_queue[i].bank].row = col_queue[i].row)
+      | act_queued(col_queue[i].bank, col_queue[i].row)
+  endforall;
+
+-- A column that issued ahead of a PREA is forgotten when the PREA issues, and
+-- a later PRE or PREA that waits for it would wait for ever.
+invariant "no PRE or PREA waits for a column that has issued"
+  forall i: queue_index_t do
+    i < row_count ->
+      (isundefined(row_queue[i].last_col_seq) | last_column_issued(row_queue[i])
+       | column_queued(row_queue[i].last_col_seq))
+  endforall;
 
 liveness "owed refresh is paid"
   owed = 0 & refab_owed = 0;

@@ -9,13 +9,18 @@ MURPHI_CFLAGS := -std=c11 -O2 -mcx16
 # COUNTEREXAMPLES
 # Each one turns on one switch of a model and must stop on the error named.
 # One thread keeps the search breadth-first, so the trace is the shortest.
-MURPHI_COUNTEREXAMPLES := pre_overtakes pre_inside_rtp seq_across_steps r1_row r1_col
+MURPHI_COUNTEREXAMPLES := pre_overtakes pre_inside_rtp seq_across_steps prea_passed \
+  prea_passed_pipeline r1_row r1_col
 pre_overtakes_switch := bank_protocol PRE_IGNORES_LAST_COL
-pre_overtakes_error := column reaches another row than its own
+pre_overtakes_error := invariant "every queued column can still find its row" failed
 pre_inside_rtp_switch := bank_protocol PRE_IGNORES_RTP_WR
 pre_inside_rtp_error := PRE inside tRTP or tWR
 seq_across_steps_switch := bank_protocol LAST_SEQ_KEPT_AT_PREA
-seq_across_steps_error := column reaches another row than its own
+seq_across_steps_error := invariant "every queued column can still find its row" failed
+prea_passed_switch := bank_protocol COLUMNS_PASS_PREA
+prea_passed_error := invariant "no PRE or PREA waits for a column that has issued" failed
+prea_passed_pipeline_switch := sched_pipeline COLUMNS_PASS_PREA
+prea_passed_pipeline_error := invariant "no PRE or PREA waits for a column that has issued" failed
 r1_row_switch := sched_pipeline BANK_ONLY_ROW_BYPASS
 r1_row_error := tRRD_S
 r1_col_switch := sched_pipeline BANK_ONLY_COL_BYPASS

@@ -25,6 +25,10 @@ const
   BANK_ONLY_ROW_BYPASS: false;
   BANK_ONLY_COL_BYPASS: false;
 
+  -- A column may issue ahead of a PREA sent before it, when its row is open.
+  -- On only to show the failure.
+  COLUMNS_PASS_PREA: false;
+
   COUNTER_MAX: 3;               -- T_RC - 2
   ACT_AGE_MAX: 5;               -- largest rule that starts at an ACT
   PRE_AGE_MAX: 2;
@@ -61,7 +65,7 @@ type
     bank: bank_t;
     row: row_t;
     seq: seq_t;
-    acts_ahead: queue_count_t;  -- tag: ACTs to its bank still queued ahead of it
+    preas_ahead: queue_count_t; -- PREAs queued ahead of it
     step: step_t;               -- parity of its step, for the order check only
   end;
 
@@ -69,6 +73,7 @@ type
   -- register, and a ready bit is registered as counter = 0.
   bank_timer_t: record
     open: boolean;
+    row: row_t;                 -- the open row, which a column compares with its own
     act: counter_t;             -- tRP, tRC
     col: counter_t;             -- tRCD
     ras: counter_t;
@@ -268,7 +273,8 @@ function col_ready(hold: boolean): boolean;
 begin
   if col_count = 0 then return false; endif;
   alias w: col_queue[0] do
-    if w.acts_ahead != 0 | !bank[w.bank].ready_col then return false; endif;
+    if !(COLUMNS_PASS_PREA | w.preas_ahead = 0) then return false; endif;
+    if !bank[w.bank].ready_col | bank[w.bank].row != w.row then return false; endif;
     if !ready_ccd_s | !group[group_of(w.bank)].ready_ccd_l then return false; endif;
     if w.op = RD then
       return !hold & ready_wtr_s & group[group_of(w.bank)].ready_wtr_l;
@@ -441,6 +447,7 @@ begin
           if t.open then
             t.act := larger(t.act, load(T_RP));
             t.open := false;
+            undefine t.row;
           endif;
         elsif issue_row.bank = b then
           if issue_row.op = ACT then
@@ -448,9 +455,11 @@ begin
             t.col := load(T_RCD);
             t.ras := load(T_RAS);
             t.open := true;
+            t.row := issue_row.row;
           else
             t.act := larger(t.act, load(T_RP));
             t.open := false;
+            undefine t.row;
           endif;
         endif;
       endif;
@@ -530,18 +539,26 @@ begin
   undefine col_queue[col_count];
 end;
 
-function queued_acts(b: bank_t): queue_count_t;
+function queued_preas(): queue_count_t;
 var n: queue_count_t;
 begin
   n := 0;
   for i: queue_index_t do
     if i < row_count then
-      if row_queue[i].op = ACT then
-        if row_queue[i].bank = b then n := n + 1; endif;
-      endif;
+      if row_queue[i].op = PREA then n := n + 1; endif;
     endif;
   end;
   return n;
+end;
+
+function column_queued(s: seq_t): boolean;
+begin
+  for i: queue_index_t do
+    if i < col_count then
+      if col_queue[i].seq = s then return true; endif;
+    endif;
+  end;
+  return false;
 end;
 
 procedure push_row(op: row_op_t; b: bank_t; r: row_t; last: seq_t);
@@ -633,7 +650,7 @@ begin
 
   -- The column, at the earliest with its ACT
   if !gen_need_pre & !gen_need_act & col_count < QUEUE_DEPTH then
-    gen_col.acts_ahead := queued_acts(gen_col.bank);
+    gen_col.preas_ahead := queued_preas();
     col_queue[col_count] := gen_col;
     col_count := col_count + 1;
     gen_last_seq[gen_col.bank] := gen_col.seq;
@@ -679,6 +696,14 @@ begin
   if take_row then row_pick := row_queue[0]; endif;
   if take_col then col_pick := col_queue[0]; endif;
 
+  -- A PRE or PREA gives way to a column of its bank picked in the same cycle.
+  if take_row & take_col then
+    if row_pick.op = PREA | (row_pick.op = PRE & row_pick.bank = col_pick.bank) then
+      take_row := false;
+      undefine row_pick;
+    endif;
+  endif;
+
   cover "column of the same group held by the issue register alone"
     col_ready(hold) & !take_col & col_valid()
     & group_of(issue_col.bank) = group_of(col_queue[0].bank) & issue_col.bank != col_queue[0].bank;
@@ -701,16 +726,16 @@ begin
 
   -- Queues
   if take_row then
-    if row_pick.op = ACT then
+    if row_pick.op = PREA then
       for i: queue_index_t do
         if i < col_count then
-          if col_queue[i].bank = row_pick.bank & col_queue[i].acts_ahead > 0 then
-            col_queue[i].acts_ahead := col_queue[i].acts_ahead - 1;
+          if col_queue[i].preas_ahead > 0 then
+            col_queue[i].preas_ahead := col_queue[i].preas_ahead - 1;
           endif;
         endif;
       end;
+      undefine last_issued_seq;
     endif;
-    if row_pick.op = PREA then undefine last_issued_seq; endif;
     pop_row();
   endif;
   if take_col then
@@ -772,6 +797,7 @@ begin
 
   for b: bank_t do
     bank[b].open := false;
+    undefine bank[b].row;
     bank[b].act := 0;
     bank[b].col := 0;
     bank[b].ras := 0;
@@ -853,6 +879,15 @@ begin
   end;
   return true;
 end;
+
+-- A column that issued ahead of a PREA is forgotten when the PREA issues, and
+-- a later PRE or PREA that waits for it would wait for ever.
+invariant "no PRE or PREA waits for a column that has issued"
+  forall i: queue_index_t do
+    i < row_count ->
+      (isundefined(row_queue[i].last_col_seq) | last_column_issued(row_queue[i])
+       | column_queued(row_queue[i].last_col_seq))
+  endforall;
 
 invariant "a queued command can issue once the timers are out"
   quiescent() & (row_count > 0 | col_count > 0) -> row_go() | col_go(false);
