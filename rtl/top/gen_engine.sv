@@ -42,7 +42,8 @@ module gen_engine
   input  logic [PCS-1:0] maint_ack
 );
 
-  localparam int PRIME_CYCLES = 63;  // longest wait for the row planner's lead before columns begin
+  localparam int PRIME_CYCLES = 63;  // longest wait for the row planner's lead before a step's columns begin
+  localparam int RESUME_CYCLES = 20; // the same after maintenance, which repeats and counts in the throughput
 
   typedef enum logic [2:0] {
     IDLE,
@@ -72,7 +73,9 @@ module gen_engine
   logic [PCS-1:0] maint_pending;
   logic maint_open;
   logic priming;
+  logic resuming;                    // the priming after maintenance, to the shorter lead
   logic [5:0] prime_count;
+  logic resume_ready;
   logic [7:0] col_seq_high_next;
   logic col_seq_wrap;                // the sequence numbers wrapped this cycle
   logic [15:0] col_seq_wraps;
@@ -262,7 +265,8 @@ module gen_engine
     .rows_pending(rows_pending),
     .address_issued(address_issued),
     .address_ready(address_ready),
-    .lead_ready(lead_ready)
+    .lead_ready(lead_ready),
+    .resume_ready(resume_ready)
   );
 
   // CREDITS
@@ -306,13 +310,15 @@ module gen_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       priming <= 1'b0;
+      resuming <= 1'b0;
       prime_count <= '0;
     end else if (start_now || rewind) begin
       priming <= 1'b1;
-      prime_count <= 6'(PRIME_CYCLES);
+      resuming <= rewind;
+      prime_count <= rewind ? 6'(RESUME_CYCLES) : 6'(PRIME_CYCLES);
     end else if (priming) begin
       prime_count <= prime_count - 6'd1;
-      if (lead_ready || prime_count == '0) begin
+      if ((resuming ? resume_ready : lead_ready) || prime_count == '0) begin
         priming <= 1'b0;
       end
     end

@@ -3,7 +3,8 @@ module gen_row_planner
   import hte_pkg::*;
 #(
   parameter int LOOKAHEAD = 64,      // addresses whose rows may be opened ahead of their columns
-  parameter int PRIME_DEPTH = 48,    // lead at which a new run of columns may begin
+  parameter int PRIME_DEPTH = 48,    // lead at which a step's columns may begin
+  parameter int RESUME_DEPTH = 16,   // lead at which columns resume after maintenance, with every bank closed
   parameter int ROW_QUEUE_DEPTH = 4   // addresses whose PRE and ACT wait for row credits
 ) (
   input  logic clk,
@@ -29,7 +30,8 @@ module gen_row_planner
   // COLUMN SIDE
   input  logic address_issued,       // the last operation of the oldest address has been sent
   output logic address_ready,        // the oldest address not yet sent has its row commands queued
-  output logic lead_ready
+  output logic lead_ready,
+  output logic resume_ready
 );
 
   localparam int BANK_IDS = 1 << (SID_W + BANK_W);
@@ -308,5 +310,6 @@ module gen_row_planner
 
   assign address_ready = window_count != '0;
   assign lead_ready = window_count >= (POINTER_W + 1)'(PRIME_DEPTH);
+  assign resume_ready = window_count >= (POINTER_W + 1)'(RESUME_DEPTH);
 
 endmodule

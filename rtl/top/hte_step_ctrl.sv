@@ -50,6 +50,7 @@ module hte_step_ctrl
 );
 
   localparam int DRAIN_CONFIRM = 4;      // cycles of drained before a step may flush
+  localparam int RETURN_WAIT = 64;       // RL_MAX and the read-return pipeline after the last credit
   localparam int LINGER = 15;            // cycles a partition keeps running after an event
 
   typedef enum logic [2:0] {
@@ -65,6 +66,7 @@ module hte_step_ctrl
   logic reset_wake;
   logic [3:0] linger;
   logic [2:0] drained_count;
+  logic [6:0] return_count;
   logic step_done;
   logic refused;
   logic all_ready;
@@ -129,19 +131,24 @@ module hte_step_ctrl
             stop_toggle <= ~stop_toggle;
           end
           drained_count <= '0;
+          return_count <= '0;
           if (start_echo == start_toggle && !gen_busy && credits_back) begin
             state <= STEP_DRAIN;
           end
         end
 
         // Every word has left the queues here, so a drained level seen for a few cycles is no longer stale.
+        // Refresh can keep a partition from draining for as long as ticks come, so the step also goes on
+        // once the last read issued can no longer return a fail record.
         STEP_DRAIN: begin
+          return_count <= return_count + 7'd1;
           if (!all_drained) begin
             drained_count <= '0;
-          end else if (drained_count == 3'(DRAIN_CONFIRM - 1)) begin
-            state <= STEP_FLUSH;
-          end else begin
+          end else if (drained_count != 3'(DRAIN_CONFIRM - 1)) begin
             drained_count <= drained_count + 3'd1;
+          end
+          if ((all_drained && drained_count == 3'(DRAIN_CONFIRM - 1)) || return_count == 7'(RETURN_WAIT)) begin
+            state <= STEP_FLUSH;
           end
         end
 
