@@ -29,6 +29,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# HIERARCHY
+# Cells keep their unit's path in the flat netlist, so that a placement region can hold a whole unit.
+if {[info exists ::env(SYNTH_UNIT_PATHS)] && $::env(SYNTH_UNIT_PATHS)} {
+  set_keep_hierarchy -all -across
+}
+
 # CLOCK GATES
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8 -max_bits 32 -auto
 
@@ -44,4 +50,4 @@ report_estimate > $::env(SYNTH_OUT_DIR)/estimate.txt
 report_cell_usage > $::env(SYNTH_OUT_DIR)/cells.txt
 report_design_area > $::env(SYNTH_OUT_DIR)/area.txt
 write_register_record $::env(SYNTH_OUT_DIR)/registers.tsv
-write_netlist $::env(SYNTH_NETLIST)
+write_netlist -flat -paths $::env(SYNTH_NETLIST)
