@@ -57,6 +57,7 @@ module bmp_pc
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0] stored;
   logic overflow_carry;              // the high byte follows the low byte one cycle later
+  logic overflow_saturated;
 
   // MERGE BUFFER
   bmp_merge #(
@@ -171,9 +172,11 @@ module bmp_pc
     if (rst || clear_start) begin
       overflow <= '0;
       overflow_carry <= 1'b0;
+      overflow_saturated <= 1'b0;
     end else begin
-      overflow_carry <= dropped && overflow[7:0] == 8'hFF && overflow[15:8] != 8'hFF;
-      if (dropped && overflow != 16'hFFFF) begin
+      overflow_carry <= dropped && !overflow_saturated && overflow[7:0] == 8'hFF;
+      overflow_saturated <= overflow_saturated || (dropped && overflow == 16'hFFFE);
+      if (dropped && !overflow_saturated) begin
         overflow[7:0] <= overflow[7:0] + 8'd1;
       end
       if (overflow_carry) begin
