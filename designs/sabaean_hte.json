@@ -99,13 +99,15 @@
       "+test=workload",
       "+test=idle",
       "+test=binswitch",
-      "+test=rst_n",
+      "+test=rstn",
       "+test=hresetn",
-      "+test=stop_on_fail",
+      "+test=stopfail",
       "+test=dense",
       "+test=clear",
       "+test=repair",
-      "+test=long_step"
+      "+test=longstep",
+      "+test=lo",
+      "+test=meet"
     ]
   },
   "spec": "doc/plan.rst",
