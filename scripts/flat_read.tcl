@@ -4,8 +4,9 @@ foreach library $flat_libraries {
 }
 
 # NETLISTS
-read_verilog $flat_block_netlist
+# The partition is read last, so that its netlist replaces any stub of it in the top's.
 read_verilog $flat_top_netlist
+read_verilog $flat_block_netlist
 link_design $flat_top
 
 set flat_blocks [get_cells -filter "ref_name == $flat_block"]

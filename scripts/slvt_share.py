@@ -62,9 +62,10 @@ def load(paths):
     for path in paths:
         found = def_designs(path) if re.search(r"\.def(\.gz)?$", path) else verilog_designs(path)
         for name, masters in found.items():
-            if name in designs:
+            if designs.get(name) and masters:
                 raise ValueError(f"{name} is given twice")
-            designs[name] = masters
+            if masters or name not in designs:
+                designs[name] = masters
     return designs
 
 
@@ -73,6 +74,8 @@ def expand(designs, name, macros, trail=()):
         raise ValueError(f"{name} instantiates itself")
     leaves = Counter()
     for master, count in designs[name].items():
+        if master in designs and not designs[master]:
+            raise ValueError(f"{master} is an empty module in {name}'s netlist, and its own netlist or DEF is missing")
         if master in designs:
             for leaf, inner in expand(designs, master, macros, trail + (name,)).items():
                 leaves[leaf] += inner * count

@@ -33,6 +33,15 @@ class SlvtShare(unittest.TestCase):
         self.assertEqual(result.returncode, 1)
         self.assertIn("hte_channel", result.stderr)
 
+    def test_stub_stands_in_only_for_a_given_partition(self):
+        stub = os.path.join(CASES, "slvt_share", "top_stub.v")
+        result = run(self.script, stub)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("empty module", result.stderr)
+        result = run(self.script, stub, os.path.join(CASES, "slvt_share", "channel_mixed.v"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("FIGURE slvt_share_pct 28.00", result.stdout)
+
 
 class FlatCheck(unittest.TestCase):
     script = os.path.join(ROOT, "scripts", "flat_check.py")

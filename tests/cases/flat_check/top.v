@@ -26,3 +26,11 @@ module sabaean_hte (clk_hi, clk_lo, scan_clk, test_mode, d, q);
   hte_channel u_ch1 (.clk_hi(clk_hi), .clk_lo(clk_lo), .scan_clk(scan_clk), .test_mode(test_mode), .d(ch0_q), .q(ch1_q));
   DFFHQNx1_ASAP7_75t_R \u_hub_in$_DFF_P_  (.CLK(free), .D(ch1_q), .QN(q));
 endmodule
+module hte_channel (clk_hi, clk_lo, scan_clk, test_mode, d, q);
+  input clk_hi;
+  input clk_lo;
+  input scan_clk;
+  input test_mode;
+  input d;
+  output q;
+endmodule
