@@ -107,3 +107,13 @@ runs are named by their plusargs (``test=NAME``).
      - serious
      - A bitmap access during a step, flush or clear gets an immediate ERROR; STATUS[4] shows the bitmap busy.
      - bench run ``clear`` (access during a step)
+   * - M1
+     - A column of the next step whose row is still open can issue before the step-end PREA. The PREA then forgets it or the last sequence number is overwritten, and a later PRE or PREA waits for ever.
+     - serious
+     - The generator sends no column after a PREA until that PREA has issued in every enabled PC (steps start only after drained; maintenance resumes only on the acknowledgements). The rule stands in the interface document, section Where requests meet.
+     - Murphi models, switch ``COLUMNS_PASS_PREA`` shows the deadlock; bench runs ``workload``, ``longstep`` and ``stopfail`` cross step ends and maintenance with the stack model's checks
+   * - M2
+     - A PRE or PREA issued in the same cycle as the last RD of its bank, inside tRTP, or taking the previous step's column 0 as its own.
+     - serious
+     - PRE and PREA wait for tRTP or tWR of their banks and count only the columns issued since the last PREA.
+     - Murphi bank protocol model, switches ``PRE_IGNORES_RTP_WR`` and ``LAST_SEQ_KEPT_AT_PREA``; unit bench of ``pc_control``

@@ -498,7 +498,18 @@ Maintenance request during a step                   generator pauses at its next
 Maintenance request with the generator stopped      served at once: every bank is closed after a step
 PRE queued before the last column of its row        waits until that column has issued and tRTP or tWR has run out
 RD blocked by ``fail_hold``                         the PRE and ACT behind it in other banks still issue in order
+Column behind a PREA in the stream                  cannot occur: no column follows a PREA until it has issued everywhere
+REFpb owed at the postpone limit against the head   the REFpb goes first; below the limit the row queue head goes first
 =================================================== ==================================================================
+
+The generator sends no column after a PREA until that PREA has issued in
+every enabled PC: a step starts only once every partition has drained, and
+after maintenance the generator resumes only on the acknowledgements. A
+column that passed a PREA would leave the PRE and PREA behind it waiting for
+a sequence number that never comes. In the issue-register compare a PREA
+counts as a command to every bank. An owed REFab with every bank closed goes
+ahead of the row queue head. The refresh tick interval must be longer than
+one maintenance stall, so the owed count never passes P + 1.
 
 Figures
 -------
