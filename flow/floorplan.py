@@ -50,6 +50,11 @@ CHIP_M8_PITCH = 21.6            # feed points where a chip-level M8 grid crosses
 PROGRAM_SRAM = r"u_program\."
 BITMAP_SRAM = r"g_hub\[(?P<column>\d+)\].*g_pc\[(?P<local>\d+)\]"
 
+# WEST STRIP REGION
+# The units beside the west pins are held in the strip, clear of the port buffers at the edge.
+WEST_UNITS = r"^u_(ahb_slave|regs|bridge|bin_ctrl|root_hi|root_lo|hclk_bypass|hreset_sync|channel_reset_sync|bin_sync)\."
+WEST_EDGE_CLEARANCE = 5.0
+
 SCAN_FLOPS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
 
@@ -214,6 +219,7 @@ def partition_plan(ports, instances, sizes, classes, site_height, scan_exclude):
         "rows": PARTITION_ROWS,
         "pins": pins,
         "macros": [],
+        "regions": [],
         "layers": list(PARTITION_LAYERS),
         "supply_layer": PARTITION_LAYERS[1],
         "chains": CHAINS_PER_PARTITION,
@@ -293,6 +299,8 @@ def top_plan(ports, instances, sizes, classes, site_height, partition, scan_excl
         macros += facing_pair(south_pcs, group_x)
         macros += facing_pair(north_pcs, group_x + pair_width + SRAM_PAIR_GAP)
     check_overlaps(macros, width, height)
+    regions = [{"name": "west_strip", "box": [WEST_EDGE_CLEARANCE, strip, WEST_STRIP, height - strip],
+                "pattern": WEST_UNITS}]
 
     # pins
     bits_of = port_bits(ports)
@@ -332,6 +340,7 @@ def top_plan(ports, instances, sizes, classes, site_height, partition, scan_excl
         "utilization": round((area + scan_extra) / (width * height - blocked), 4),
         "pins": pins,
         "macros": macros,
+        "regions": regions,
         "layers": list(TOP_LAYERS),
         "supply_layer": TOP_LAYERS[1],
         "chains": CHANNELS * CHAINS_PER_PARTITION,
@@ -366,6 +375,15 @@ def write_macros(plan, path):
     for macro in plan["macros"]:
         lines.append(f"place_macro -macro_name {{{macro['name']}}} -location {{{macro['x']:.4f} {macro['y']:.4f}}} "
                      f"-orientation {macro['orient']}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_regions(plan, path):
+    lines = ["set placement_regions {"]
+    for region in plan["regions"]:
+        box = " ".join(f"{value:.4f}" for value in region["box"])
+        lines.append(f"  {{{region['name']} {{{box}}} {{{region['pattern']}}}}}")
+    lines.append("}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -419,6 +437,7 @@ def main():
     write_pins(plan, out / "pins.tcl")
     write_macros(plan, out / "macros.tcl")
     write_grid(plan, out / "grid.tcl")
+    write_regions(plan, out / "regions.tcl")
     die = plan["die"]
     print(f"floorplan: {args.level} {die[2]:.3f} x {die[3]:.3f} um, cells {plan['cell_area']:.1f} um2 "
           f"+ scan {plan['scan_area']:.1f} um2 ({plan['scan_flops']} flops), {len(plan['pins'])} pins, "

@@ -36,6 +36,11 @@ sabaean_hte_RTL ?= $(RTL_COMMON) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
 hte_channel_SDC ?= $(PROJECT_ROOT)/constraints/hte_channel/func_hi.sdc
 sabaean_hte_SDC ?= $(PROJECT_ROOT)/constraints/sabaean_hte/func_hi.sdc
 
+# PARTITION VIEWS
+# Each mode's file and the clock whose arcs it gives; the first gives all others.
+VIEW_MODES := func_hi:clk_hi func_lo:clk_lo scan_views:scan_clk
+VIEW_CORNERS := slow typical fast
+
 # PARTITION VIEWS FOR THE TOP
 PARTITION_ABSTRACT := $(BUILD_DIR)/hte_channel/abstract
 sabaean_hte_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_ABSTRACT)/hte_channel_slow.lib
@@ -44,6 +49,10 @@ sabaean_hte_FLOORPLAN_INPUTS = $(BUILD_DIR)/hte_channel/floorplan/floorplan.json
 hte_channel_MACRO_LIBS =
 hte_channel_LEFS =
 hte_channel_FLOORPLAN_INPUTS =
+
+# The top's cells keep their unit's path, for its placement region.
+hte_channel_UNIT_PATHS = 0
+sabaean_hte_UNIT_PATHS = 1
 
 .PHONY: FORCE
 FORCE:
@@ -69,11 +78,12 @@ abstract-$(1): $(BUILD_DIR)/$(1)/abstract.done
 $(BUILD_DIR)/$(1)/keys/synth.key: FORCE
 	@$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $$(wildcard $(PROJECT_ROOT)/constraints/*.sdc $(PROJECT_ROOT)/constraints/$(1)/*.sdc) \
 		$(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/scripts/check_sdc.tcl $$($(1)_MACRO_LIBS) \
-		"=$(SYNTH_DONT_USE)" "=$(SLOW_LIBS)"
+		"=$(SYNTH_DONT_USE)" "=$(SLOW_LIBS)" "=$$($(1)_UNIT_PATHS)"
 
 $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/keys/synth.key
 	rm -rf $$($(1)_BUILD)/synth && mkdir -p $$($(1)_BUILD)/synth $$($(1)_RESULTS)
 	DESIGN_NAME=$(1) NUM_CORES=$(NUM_CORES) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	SYNTH_UNIT_PATHS=$$($(1)_UNIT_PATHS) \
 	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $$($(1)_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_INCLUDE_DIR=$(PROJECT_ROOT)/rtl/common SYNTH_RTL_FILES="$$($(1)_RTL)" \
 	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff DESIGN_DIR=$(PROJECT_ROOT)/constraints \
@@ -91,7 +101,8 @@ $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/keys/synth.key
 
 $(BUILD_DIR)/$(1)/keys/floorplan.key: FORCE
 	@$(STAMP) $$@ $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/pdn.tcl \
-		$(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/check_floorplan.tcl $$($(1)_FLOORPLAN_INPUTS) \
+		$(FLOW_DIR)/scripts/post_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/regions.tcl \
+		$(FLOW_DIR)/scripts/check_floorplan.tcl $$($(1)_FLOORPLAN_INPUTS) \
 		"=$(FLOW_DONT_USE)" "=$(SCAN_EXCLUDE)"
 
 $(BUILD_DIR)/$(1)/floorplan.done: $(BUILD_DIR)/$(1)/synth.done $(BUILD_DIR)/$(1)/keys/floorplan.key
@@ -121,15 +132,26 @@ check-placed-$(1): $(BUILD_DIR)/$(1)/place.done
 		--floorplan $$($(1)_BUILD)/floorplan/floorplan.json --config $(FLOW_DIR)/$(1)/config.mk
 
 $(BUILD_DIR)/$(1)/keys/abstract.key: FORCE
-	@$(STAMP) $$@ $(FLOW_DIR)/scripts/abstract.tcl $$($(1)_SDC)
+	@$(STAMP) $$@ $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/merge_views.py \
+		$$(wildcard $(PROJECT_ROOT)/constraints/*.sdc $(PROJECT_ROOT)/constraints/$(1)/*.sdc) "=$(VIEW_MODES)"
 
+# A view carries the arcs of its mode's clock only, so each corner's view is merged from one session a mode.
 $(BUILD_DIR)/$(1)/abstract.done: $(BUILD_DIR)/$(1)/place.done $(BUILD_DIR)/$(1)/keys/abstract.key
-	mkdir -p $$($(1)_BUILD)/abstract
-	for corner in slow fast; do \
-	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
-	    CORNERS=$$$$corner ABSTRACT_DIR=$$($(1)_BUILD)/abstract ABSTRACT_SDC=$$($(1)_SDC) || exit 1; \
+	rm -rf $$($(1)_BUILD)/abstract && mkdir -p $$($(1)_BUILD)/abstract/modes
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$${corner}_$$$${mode%%:*} \
+	      CORNERS=$$$$corner ABSTRACT_SDC=$(PROJECT_ROOT)/constraints/$(1)/$$$${mode%%:*}.sdc \
+	      ABSTRACT_OUT=$$($(1)_BUILD)/abstract/modes/$$$${corner}_$$$${mode%%:*}.lib \
+	      ABSTRACT_LEF=$$$$([ $$$$corner-$$$$mode = $(firstword $(VIEW_CORNERS))-$(firstword $(VIEW_MODES)) ] && echo $$($(1)_BUILD)/abstract/$(1).lef) \
+	      > /dev/null || exit 1; \
+	  done; \
+	  $(PYTHON) $(FLOW_DIR)/merge_views.py --base $$($(1)_BUILD)/abstract/modes/$$$${corner}_$(firstword $(subst :, ,$(firstword $(VIEW_MODES)))).lib \
+	    --extra $$(foreach mode,$$(wordlist 2,9,$(VIEW_MODES)),$$($(1)_BUILD)/abstract/modes/$$$${corner}_$$(word 1,$$(subst :, ,$$(mode))).lib:$$(word 2,$$(subst :, ,$$(mode)))) \
+	    --library $(1)_$$$$corner --out $$($(1)_BUILD)/abstract/$(1)_$$$$corner.lib || exit 1; \
 	done
 	touch $$@
+
 endef
 
 $(eval $(call LEVEL_RULES,hte_channel))

@@ -12,11 +12,12 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # FLOORPLAN
 -include $(LEVEL_BUILD)/floorplan/floorplan.mk
 export IO_CONSTRAINTS = $(LEVEL_BUILD)/floorplan/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_DIR)/hte_channel/pdn.tcl

@@ -20,7 +20,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION
 # FLOORPLAN
 -include $(LEVEL_BUILD)/floorplan/floorplan.mk
 export IO_CONSTRAINTS = $(LEVEL_BUILD)/floorplan/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/floorplan/macros.tcl
