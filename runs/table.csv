@@ -5,3 +5,4 @@ r03_top_unconstrained,sabaean_hte,global placement (stopped),,,not timed,,not ro
 r04_top_placed,sabaean_hte,placement,-1.845,-5310.000,not timed,0.100,not routed,215197 um2 with macros in 1766.0 x 163.1 um
 r05_top_regions,sabaean_hte,global placement (stopped),,,not timed,0.100,not routed,final HPWL 112117000 um against 2247000 um without regions
 r06_partition_committed_rtl,hte_channel,placement,0.000,0.000,not timed,0.099,not routed,11733 um2 cells in 412.99 x 49.68 um
+r07_top_west_region,sabaean_hte,placement,-1.667,-2799.044,not timed,0.097,not routed,die 1726.3 x 163.1 um
