@@ -84,6 +84,10 @@ module gen_row_planner
   logic pre_found;
   logic [QUEUE_POINTER_W-1:0] pre_slot;
   logic head_pop;
+  logic out_load;
+  logic out_valid;
+  stream_row_t out_word;
+  stream_row_t queue_word;
 
   logic [SEQ_W-1:0] walk_count;       // sequence number of the last column of the addresses taken so far
   logic [SEQ_W-1:0] walk_last;        // the same with the address now taken
@@ -146,9 +150,13 @@ module gen_row_planner
     end
   end
 
-  assign rows_pending = queue_count != '0;
-  assign row_valid = rows_pending & credit_ok;
-  assign head_pop = row_valid & ~pre_found;
+  // OUTPUT REGISTER
+  // The chosen word waits in a register for credits, so the choice has a cycle of its own.
+  assign out_load = (~out_valid | row_valid) & queue_count != '0;
+  assign head_pop = out_load & ~pre_found;
+  assign rows_pending = out_valid | queue_count != '0;
+  assign row_valid = out_valid & credit_ok;
+  assign row_word = out_word;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -156,12 +164,13 @@ module gen_row_planner
       queue_read <= '0;
       queue_count <= '0;
       queue_pre_due <= '0;
+      out_valid <= 1'b0;
     end else begin
       if (emit_done && need_act) begin
         queue_write <= queue_write + QUEUE_POINTER_W'(1);
         queue_pre_due[queue_write] <= need_pre;
       end
-      if (row_valid && pre_found) begin
+      if (out_load && pre_found) begin
         queue_pre_due[pre_slot] <= 1'b0;
       end
       if (head_pop) begin
@@ -169,22 +178,29 @@ module gen_row_planner
       end
       queue_count <= queue_count + (QUEUE_POINTER_W + 1)'(emit_done & need_act)
                    - (QUEUE_POINTER_W + 1)'(head_pop);
+      out_valid <= out_load | (out_valid & ~row_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_word <= queue_word;
     end
   end
 
   always_comb begin
     if (pre_found) begin
-      row_word.op = ROW_PRE;
-      row_word.sid = queue_id[pre_slot][ID_W-1:BANK_W];
-      row_word.bank = queue_id[pre_slot][BANK_W-1:0];
-      row_word.row = queue_open_row[pre_slot];
-      row_word.last_col_seq = queue_open_last[pre_slot];
+      queue_word.op = ROW_PRE;
+      queue_word.sid = queue_id[pre_slot][ID_W-1:BANK_W];
+      queue_word.bank = queue_id[pre_slot][BANK_W-1:0];
+      queue_word.row = queue_open_row[pre_slot];
+      queue_word.last_col_seq = queue_open_last[pre_slot];
     end else begin
-      row_word.op = ROW_ACT;
-      row_word.sid = queue_id[queue_read][ID_W-1:BANK_W];
-      row_word.bank = queue_id[queue_read][BANK_W-1:0];
-      row_word.row = queue_row[queue_read];
-      row_word.last_col_seq = '0;
+      queue_word.op = ROW_ACT;
+      queue_word.sid = queue_id[queue_read][ID_W-1:BANK_W];
+      queue_word.bank = queue_id[queue_read][BANK_W-1:0];
+      queue_word.row = queue_row[queue_read];
+      queue_word.last_col_seq = '0;
     end
   end
 
