@@ -188,8 +188,9 @@ cells, and counts each partition once per copy.
 
 The flat check reads the top's and the partition's final netlists, the top's
 SPEF, and the partition's SPEF once for each copy at its path. It reads the
-top's constraints of the mode and holds the legs of all nine muxes with
-``clock_mux.sdc``. A register's latency is taken midway between its early and
+top's constraints of the mode, releases the partitions' clock pins that they
+hold, and holds the legs of all nine muxes with ``clock_mux.sdc`` instead, so
+that every leg synchronizer keeps its clock. A register's latency is taken midway between its early and
 late arrival, so the derates count neither as insertion nor as skew.
 Insertion is the largest latency of any flop on the selected clock. Skew is
 the spread of latencies within each partition and over all flops of the
@@ -201,5 +202,7 @@ In ``scan_shift`` the flat check leaves ``test_mode`` and ``scan_en`` free and
 holds the PLL legs closed in their place, as the shift view does, and times
 both as static inputs on scan_clk. D and SI inputs are then timed alike at the
 shift period. The timer lists every register behind a mux as clocked by both
-PLL clocks whatever the case analysis says, so the flat check leaves that
-class out of its constraint check.
+PLL clocks whatever the case analysis says, and lists the resets, which only
+``set_max_delay`` bounds, as inputs without a delay. The flat check leaves
+both classes out of its constraint check, since each level's sign-off holds
+them.

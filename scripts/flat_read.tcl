@@ -46,6 +46,14 @@ if {$flat_clock eq "scan_clk"} {
   set_input_delay 0 -clock scan_clk [get_ports {test_mode scan_en}]
 }
 
+# The top's constraints hold the unselected clock pins of each partition's view. Flat, each partition's own
+# legs are held instead, so that its leg synchronizers keep their clocks.
+foreach block $flat_blocks {
+  foreach pin {clk_hi clk_lo} {
+    catch {unset_case_analysis [get_pins [get_full_name $block]/$pin]}
+  }
+}
+
 # The top's constraints see each partition as a cell, so every mux gets the leg case analysis here.
 set selected_clock $flat_clock
 foreach prefix [concat {{}} [lmap block $flat_blocks {string cat [get_full_name $block] /}]] {

@@ -9,9 +9,10 @@ foreach side {max min} {
 
 # CONSTRAINED
 # The timer counts a register behind a clock mux as clocked by both PLL clocks whatever the case analysis
-# says, so that check is left out here.
+# says, and lists the resets, which are bounded by set_max_delay alone, as inputs without a delay. Both
+# checks are left out here, and each level's sign-off holds its port delays.
 set check_file $flat_reports/$flat_mode.$flat_corner.check_setup.txt
-check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks > $check_file
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $check_file
 set channel [open $check_file]
 set findings [llength [lsearch -all -regexp [split [read $channel] "\n"] {\S}]]
 close $channel
