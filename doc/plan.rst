@@ -376,8 +376,10 @@ The static drop limit is 3% of the supply per rail, shared out between the
 levels because their drops add: 1.0% inside a partition and 2.0% at the top.
 Each SRAM macro is assumed to draw 3 mW. The partition grid ends on M6 with
 its supply pins there. The top grid ends on M7 with its supply pins there,
-and reaches the partitions' M6 pins with M7 straps. The IR analysis feeds the
-top at the points where a chip-level M8 grid would cross the M7 straps.
+and reaches the partitions' M6 pins with M7 straps of 0.544 um at a 10.8 um
+pitch. The IR analysis feeds the top at the points where a chip-level M8 grid
+with a 21.6 um pitch crosses those straps. The pitch is an estimate: about
+0.6 W over the die, with M7 taking a third of the top's 2% share.
 
 Budgets
 -------
