@@ -27,14 +27,14 @@ file                                      contents
 Clocks
 ------
 
-========== ============ ========= ============= =========== ===========================
-clock      port         period    setup margin  hold margin modes
-========== ============ ========= ============= =========== ===========================
-clk_hi     ``clk_hi``   909       27            8           all three
-clk_lo     ``clk_lo``   1250      38            8           all three
-hclk       ``hclk``     2500      75            8           ``func_hi``, ``func_lo``
-scan_clk   ``scan_clk`` 10000     100           8           ``scan_shift``
-========== ============ ========= ============= =========== ===========================
+========== ============ ========= ================== ================= =========================
+clock      port         period    setup uncertainty  hold uncertainty  modes
+========== ============ ========= ================== ================= =========================
+clk_hi     ``clk_hi``   909       27                 8                 all three
+clk_lo     ``clk_lo``   1250      38                 8                 all three
+hclk       ``hclk``     2500      75                 8                 ``func_hi``, ``func_lo``
+scan_clk   ``scan_clk`` 10000     100                8                 ``scan_shift``
+========== ============ ========= ================== ================= =========================
 
 The setup uncertainty of scan_clk is the project's own figure and covers the
 tester's edge placement. The PLL clocks keep running while the tester shifts,
@@ -129,7 +129,9 @@ bound is the shorter of the two periods: 909 ps for pairs with clk_hi and
 The raw resets, the engine reset and the clock selection enter synchronizers,
 and ``clk_sel_ack`` leaves a partition for the bin control's synchronizers.
 These pins have no clocked budget, and they are bounded by one clk_hi period
-(909 ps) in every mode, with no hold check.
+(909 ps) in every mode, with no hold check. At the top, ``clk_sel_ack`` comes
+out of the partition's view on the channel clock, so the bound between the
+clocks covers it.
 
 ============================================ ============== ==========================================
 exception                                    level          reason
@@ -170,7 +172,7 @@ Targets checked by the project
 
 Three targets are not measured by the sign-off command. The project's scripts
 check them, and each has a test with a case that must fail
-(``tests/test_target_scripts.py``).
+(``tests/scripts/test_target_scripts.py``).
 
 ================================ ============================== ====================================
 target                           script                         input

@@ -19,9 +19,7 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # PARTITION CLOCK CONTROL
-# The partitions take their resets and clk_sel into synchronizers and send clk_sel_ack to the bin control's
-# synchronizers. These pins are bounded like the resets.
+# The partitions take their resets and clk_sel into synchronizers, so these pins are bounded like the resets.
+# clk_sel_ack leaves a register on the channel clock and is bounded with the other crossings.
 set_max_delay 909 -ignore_clock_latency -to [get_pins {u_ch*/rst_n u_ch*/clk_rst_n u_ch*/clk_sel}]
 set_false_path -hold -to [get_pins {u_ch*/rst_n u_ch*/clk_rst_n u_ch*/clk_sel}]
-set_max_delay 909 -ignore_clock_latency -from [get_pins u_ch*/clk_sel_ack]
-set_false_path -hold -from [get_pins u_ch*/clk_sel_ack]
