@@ -172,7 +172,10 @@ the generator starts with eight credits of each kind per PC.
 
 Drained is 1 when, for both PCs, both queues are empty, no RD waits for its
 data, all write data has left, every bank timer and the tFAW window have run
-out and the fail pipeline is empty.
+out, the fail pipeline is empty and the recovery after ``rst_n`` has ended
+(``sts_ready``). Owed refresh does not count. The bin switch waits for
+drained at every partition and at the top, with refresh held, so nothing is
+in flight at the DFI port when the clock changes.
 
 Partition configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,13 +354,21 @@ dropped and counted in OVERFLOW<p>; a correct design never drops one.
 
 A read of the bitmap reads the SRAM. A write replaces the word. Either access
 while a step, flush or clear runs gets an immediate ERROR response and changes
-nothing.
+nothing. Immediate means that the ``hclk`` side answers without a wait state,
+from its synchronized copy of STATUS[4]; only an access that meets the first
+few cycles of a step, before STATUS[4] has reached ``hclk``, is answered by
+the channel side with an ERROR after the bridge's wait states. Unmapped
+addresses and the running program SRAM are answered the same way, from the
+``hclk`` side's copies of the address map and of CONFIG[0].
 
 Refresh and RFM
 ---------------
 
 The top sends ``refresh_tick`` every REFRESH_TICK cycles of the current bin
-(0 sends none) to all partitions in the same cycle. In per-bank mode each tick
+(0 sends none) to all partitions in the same cycle. REFRESH_TICK must be at
+least 80 cycles, which is longer than one maintenance stall at the default
+timing; with a shorter interval the refresh window below is not guaranteed.
+The refresh interval of 3.9 us over 48 banks gives 89 cycles at 1.1 GHz. In per-bank mode each tick
 owes one REFpb in each PC whose refresh is enabled. The PC refreshes the
 banks of its SID group round by round: in every round each of the group's
 banks gets one REFpb, in any order. A REFpb goes only to a closed bank that no
