@@ -63,3 +63,4 @@ ci:
 	$(PYTHON) scripts/ci_suite.py
 
 include tools/sim.mk
+include tools/equiv.mk
