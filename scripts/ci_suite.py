@@ -12,7 +12,7 @@ STEPS = [
     ("pytest", "make pytest"),
     ("unit", "make unit"),
     ("bench", "make bench-signoff"),
-    ("binswitch", "make binswitch"),
+    ("binswitch", "make binswitch binswitch-bad"),
     ("reset", "make reset-sim reset-sim-bad"),
     ("ci-place", "make ci-place"),
     ("equivalence", "make equiv-hte_channel"),

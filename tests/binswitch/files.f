@@ -1,0 +1,49 @@
+rtl/common/hte_pkg.sv
+rtl/channel/ch_cfg.sv
+rtl/channel/ch_dfi_regs.sv
+rtl/channel/hte_channel.sv
+rtl/channel/pc_bank_timers.sv
+rtl/channel/pc_cmd_queue.sv
+rtl/channel/pc_compare.sv
+rtl/channel/pc_control.sv
+rtl/channel/pc_datapath.sv
+rtl/channel/pc_ecc_encode.sv
+rtl/channel/pc_expect_gen.sv
+rtl/channel/pc_rd_track.sv
+rtl/channel/pc_recovery.sv
+rtl/channel/pc_refresh.sv
+rtl/channel/pc_repair.sv
+rtl/channel/pc_scheduler.sv
+rtl/common/hte_clk_gate.sv
+rtl/common/hte_clk_mux.sv
+rtl/common/hte_rst_sync.sv
+rtl/common/hte_sram_256x64.sv
+rtl/common/hte_sync.sv
+rtl/top/bmp_fail_latch.sv
+rtl/top/bmp_merge.sv
+rtl/top/bmp_pc.sv
+rtl/top/gen_credits.sv
+rtl/top/gen_engine.sv
+rtl/top/gen_field_counter.sv
+rtl/top/gen_program.sv
+rtl/top/gen_row_planner.sv
+rtl/top/gen_walker.sv
+rtl/top/hte_ahb_slave.sv
+rtl/top/hte_bin_ctrl.sv
+rtl/top/hte_cdc_bridge.sv
+rtl/top/hte_chan_regs.sv
+rtl/top/hte_clk_root.sv
+rtl/top/hte_col_hub.sv
+rtl/top/hte_ctrl_sync.sv
+rtl/top/hte_hclk_bypass.sv
+rtl/top/hte_refresh_timer.sv
+rtl/top/hte_regs.sv
+rtl/top/hte_step_ctrl.sv
+rtl/top/hte_top_core.sv
+rtl/top/sabaean_hte.sv
+tb/models/ICGx2_ASAP7_75t_R.sv
+tb/models/fakeram_256x64.sv
+tb/hte_ahb_master.sv
+tests/binswitch/binswitch_pulse_monitor.sv
+tests/binswitch/binswitch_responder.sv
+tests/binswitch/binswitch_tb.sv
