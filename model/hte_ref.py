@@ -1,4 +1,5 @@
 from dataclasses import dataclass, field
+from functools import lru_cache
 
 # SIZES AND CODES
 PCS = 16
@@ -248,18 +249,19 @@ def _codeword_positions():
 
 
 CODEWORD_POSITIONS = _codeword_positions()
+CHECK_MASKS = [sum(1 << bit for bit, position in enumerate(CODEWORD_POSITIONS) if position >> k & 1)
+               for k in range(7)]
+
+
+def parity(value):
+    return bin(value).count("1") & 1
 
 
 def check_bits(data):
     checks = 0
-    for k in range(7):
-        parity = 0
-        for bit, position in enumerate(CODEWORD_POSITIONS):
-            if position >> k & 1:
-                parity ^= data >> bit & 1
-        checks |= parity << k
-    overall = bin(data).count("1") + bin(checks).count("1")
-    return checks | (overall & 1) << 7
+    for k, mask in enumerate(CHECK_MASKS):
+        checks |= parity(data & mask) << k
+    return checks | (parity(data) ^ parity(checks)) << 7
 
 
 def lane_bits(burst, lane):
@@ -273,26 +275,30 @@ def with_lane(burst, lane, value):
 
 def burst_from_dq(dq_words):
     burst = 0
-    for beat, word in enumerate(dq_words):
-        for lane in range(DQ_LANES):
-            burst |= (word >> lane & 1) << (BEATS * lane + beat)
+    for lane in range(DQ_LANES):
+        lane_byte = 0
+        for beat, word in enumerate(dq_words):
+            lane_byte |= (word >> lane & 1) << beat
+        burst |= lane_byte << (BEATS * lane)
     for codeword in range(4):
-        data = dq_words[2 * codeword + 1] << 32 | dq_words[2 * codeword]
-        checks = check_bits(data)
+        checks = check_bits(dq_words[2 * codeword + 1] << 32 | dq_words[2 * codeword])
         for m in range(ECC_LANES):
             lane = DQ_LANES + m
             burst |= (checks >> m & 1) << (BEATS * lane + 2 * codeword)
             burst |= (checks >> (m + 4) & 1) << (BEATS * lane + 2 * codeword + 1)
     for beat, word in enumerate(dq_words):
-        burst |= (bin(word & 0xFFFF).count("1") & 1) << (BEATS * 36 + beat)
-        burst |= (bin(word >> 16).count("1") & 1) << (BEATS * 37 + beat)
+        burst |= parity(word & 0xFFFF) << (BEATS * 36 + beat)
+        burst |= parity(word >> 16) << (BEATS * 37 + beat)
     return burst
 
 
+@lru_cache(maxsize=1 << 16)
+def address_burst(pattern, invert, sid, bank, row, col):
+    return burst_from_dq([dq_word(pattern, invert, sid, bank, row, col, beat) for beat in range(BEATS)])
+
+
 def expected_burst(column):
-    dq_words = [dq_word(column.pattern, column.invert, column.sid, column.bank, column.row,
-                        column.col, beat) for beat in range(BEATS)]
-    return burst_from_dq(dq_words)
+    return address_burst(column.pattern, column.invert, column.sid, column.bank, column.row, column.col)
 
 
 # REPAIR
@@ -326,13 +332,15 @@ def compare(expected_write, received, repair):
     for entry, (enable, lane) in enumerate(repair.entries()):
         if enable:
             repaired = with_lane(repaired, lane, lane_bits(received, LOGICAL_LANES + entry))
+    logical_mask = (1 << (BEATS * LOGICAL_LANES)) - 1
+    difference = ((repaired ^ expected_write) & logical_mask) | ((received ^ expected_write) & ~logical_mask)
     lanes = 0
-    for lane in range(LOGICAL_LANES):
-        if lane_bits(repaired, lane) != lane_bits(expected_write, lane):
+    lane = 0
+    while difference:
+        if difference & 0xFF:
             lanes |= 1 << lane
-    for lane in range(LOGICAL_LANES, LANES):
-        if lane_bits(received, lane) != lane_bits(expected_write, lane):
-            lanes |= 1 << lane
+        difference >>= BEATS
+        lane += 1
     return lanes
 
 
@@ -359,9 +367,13 @@ class Faults:
 
     def apply(self, stored, address):
         received = stored
-        for lane in range(LANES):
-            if self.stuck_mask >> lane & 1:
+        mask = self.stuck_mask
+        lane = 0
+        while mask:
+            if mask & 1:
                 received = with_lane(received, lane, 0xFF if self.stuck_value >> lane & 1 else 0)
+            mask >>= 1
+            lane += 1
         if self.cell is not None and address == (self.cell.sid, self.cell.bank, self.cell.row,
                                                   self.cell.col):
             received = with_lane(received, self.cell.lane, 0xFF if self.cell.value else 0)
