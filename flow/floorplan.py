@@ -9,17 +9,26 @@ import sys
 from pathlib import Path
 
 # PLAN TARGETS
+OUTLINE_RATIO = 4.5             # die width over height
+OUTLINE_TOLERANCE = 0.03        # largest relative miss of that ratio
 PARTITION_UTILIZATION = 0.56
-PARTITION_ROWS = 180            # even, so mirrored copies keep rail polarity
 PARTITION_MARGIN = (0.432, 0.54)  # core inset, so that the edge rails get their vias
 CHANNEL_MAX = 12.0              # plain channel between neighbouring partitions
 PORT_STRIP = 4.0                # top port buffers between a long die edge and its row
 WEST_STRIP = 35.0
 EAST_MARGIN = 4.0
-CENTRE_STRIP_MIN = 55.0
-TOP_UTILIZATION = 0.60          # of the top's free area; the centre strip grows to hold it
+SRAM_CLEARANCE = 6.0            # logic rows above and below the SRAMs, at the least
 SRAM_LOGIC_CHANNEL = 20.0       # shared logic channel between a facing pair of SRAMs
 SRAM_PAIR_GAP = 8.0
+SRAM_MASTER = "fakeram_256x64"
+SRAMS = 18
+
+# The top's own density is not specified. Its synthesized cells fill half of the centre strip's
+# free area, because timing repair grew them by about a fifth in earlier runs and the tree, hold
+# and port buffers come on top, which leaves the strip near the partitions' density with room for
+# the fail buses and the command stream. The west strip, the channels and the port strips are
+# spare room beyond that.
+TOP_UTILIZATION = 0.50
 COLUMNS = 4
 CHANNELS = 8
 PCS_PER_CHANNEL = 2
@@ -172,14 +181,54 @@ def spread(names, start, end, pitch, offset):
     return list(zip(names, positions))
 
 
-# PARTITION
-def partition_plan(ports, instances, sizes, classes, site_height, scan_exclude):
-    area, scan_extra, flops = cell_area(instances, sizes, classes, scan_exclude)
-    core_height = PARTITION_ROWS * site_height
-    core_width = snap_up((area + scan_extra) / PARTITION_UTILIZATION / core_height, X_GRID)
+# OUTLINE
+def outline(part_width, part_height, top_area, sram_size, site_height):
+    """Die and strips around two rows of four partitions of one box."""
+    sram_width, sram_height = sram_size
+    row_pair = 2 * site_height
+    channel = snap_down(CHANNEL_MAX, X_GRID)
+    strip = snap_up(PORT_STRIP, row_pair)
+    span = COLUMNS * part_width + (COLUMNS - 1) * channel
+    width = snap_up(WEST_STRIP + span + EAST_MARGIN, X_GRID)
+    needed = top_area / TOP_UTILIZATION + SRAMS * sram_width * sram_height
+    centre = snap_up(max(needed / span, sram_height + 2 * SRAM_CLEARANCE), row_pair)
+    height = 2 * (strip + snap_up(part_height, row_pair)) + centre
+    return {"width": width, "height": height, "channel": channel, "strip": strip, "centre": centre,
+            "ratio": width / height}
+
+
+def partition_box(rows, core_area, site_height):
+    core_height = rows * site_height
+    core_width = snap_up(core_area / core_height, X_GRID)
     margin_x, margin_y = PARTITION_MARGIN
-    width = core_width + 2 * margin_x
-    height = core_height + 2 * margin_y
+    return core_width, core_height, core_width + 2 * margin_x, core_height + 2 * margin_y
+
+
+def choose_rows(core_area, top_area, sram_size, site_height):
+    """The even row count whose box brings the outline nearest its ratio."""
+    # More rows make the box narrower and the die taller, so the ratio falls as the count rises.
+    best = None
+    for rows in range(2, 4000, 2):
+        width, height = partition_box(rows, core_area, site_height)[2:]
+        die = outline(width, height, top_area, sram_size, site_height)
+        if best is None or abs(die["ratio"] - OUTLINE_RATIO) < abs(best[1]["ratio"] - OUTLINE_RATIO):
+            best = (rows, die)
+        if die["ratio"] < OUTLINE_RATIO:
+            break
+    return best
+
+
+# PARTITION
+# The box is chosen for the whole outline, so the top's cells are read from a synthesis of the top
+# with the partition as a black box, which runs ahead of the partition's own floorplan.
+def partition_plan(ports, instances, sizes, classes, site_height, scan_exclude, top_instances):
+    area, scan_extra, flops = cell_area(instances, sizes, classes, scan_exclude)
+    top_area = sum(cell_area(top_instances, sizes, classes, scan_exclude)[:2])
+    classify_srams(top_instances, SRAM_MASTER)
+    core_area = (area + scan_extra) / PARTITION_UTILIZATION
+    rows, die = choose_rows(core_area, top_area, sizes[SRAM_MASTER], site_height)
+    core_width, core_height, width, height = partition_box(rows, core_area, site_height)
+    margin_x, margin_y = PARTITION_MARGIN
     bits_of = port_bits(ports)
 
     dfi = []
@@ -216,7 +265,9 @@ def partition_plan(ports, instances, sizes, classes, site_height, scan_exclude):
         "scan_area": round(scan_extra, 3),
         "scan_flops": flops,
         "utilization": PARTITION_UTILIZATION,
-        "rows": PARTITION_ROWS,
+        "rows": rows,
+        "top_area": round(top_area, 3),
+        "outline": [die["width"], die["height"]],
         "pins": pins,
         "macros": [],
         "regions": [],
@@ -238,26 +289,22 @@ def classify_srams(instances, master):
             column, local = int(match.group("column")), int(match.group("local"))
             channel = column + COLUMNS * (local // PCS_PER_CHANNEL)
             bitmap[PCS_PER_CHANNEL * channel + local % PCS_PER_CHANNEL] = name
-    if len(program) != 2 or sorted(bitmap) != list(range(CHANNELS * PCS_PER_CHANNEL)) or len(names) != 18:
+    if len(program) != 2 or sorted(bitmap) != list(range(CHANNELS * PCS_PER_CHANNEL)) or len(names) != SRAMS:
         sys.exit(f"floorplan: expected 2 program and 16 bitmap SRAMs among {names}")
     return program, [bitmap[pc] for pc in sorted(bitmap)]
 
 
+# The centre strip is sized again from the top's own netlist, so the outline can drift a little from
+# the one that the partition's box was chosen for.
 def top_plan(ports, instances, sizes, classes, site_height, partition, scan_exclude):
     area, scan_extra, flops = cell_area(instances, sizes, classes, scan_exclude)
     part_width, part_height = partition["die"][2], partition["die"][3]
-    sram_master = "fakeram_256x64"
-    sram_width, sram_height = sizes[sram_master]
-    row_pair = 2 * site_height
-
-    channel = snap_down(CHANNEL_MAX, X_GRID)
-    strip = snap_up(PORT_STRIP, row_pair)
-    width = snap_up(WEST_STRIP + COLUMNS * part_width + (COLUMNS - 1) * channel + EAST_MARGIN, X_GRID)
-    rows_height = 2 * (strip + snap_up(part_height, row_pair))
-    blocked = CHANNELS * part_width * part_height + 18 * sram_width * sram_height
-    needed = (area + scan_extra) / TOP_UTILIZATION + blocked
-    centre = snap_up(max(CENTRE_STRIP_MIN, sram_height + 2 * 6.0, needed / width - rows_height), row_pair)
-    height = rows_height + centre
+    sram_width, sram_height = sizes[SRAM_MASTER]
+    die = outline(part_width, part_height, area + scan_extra, (sram_width, sram_height), site_height)
+    width, height = die["width"], die["height"]
+    channel, strip, centre = die["channel"], die["strip"], die["centre"]
+    blocked = CHANNELS * part_width * part_height + SRAMS * sram_width * sram_height
+    span = COLUMNS * part_width + (COLUMNS - 1) * channel
 
     # partitions
     macros = []
@@ -273,16 +320,16 @@ def top_plan(ports, instances, sizes, classes, site_height, partition, scan_excl
     north_bottom = height - strip - part_height
 
     # SRAMs
-    program, bitmap = classify_srams(instances, sram_master)
+    program, bitmap = classify_srams(instances, SRAM_MASTER)
     sram_y = snap_near((south_top + north_bottom - sram_height) / 2, site_height)
     pair_width = 2 * sram_width + SRAM_LOGIC_CHANNEL
     group_width = 2 * pair_width + SRAM_PAIR_GAP
     die_centre = width / 2
 
     def facing_pair(names, x):
-        return [{"name": names[0], "master": sram_master, "x": snap_near(x, X_GRID), "y": sram_y, "orient": "MY",
+        return [{"name": names[0], "master": SRAM_MASTER, "x": snap_near(x, X_GRID), "y": sram_y, "orient": "MY",
                  "width": sram_width, "height": sram_height},
-                {"name": names[1], "master": sram_master, "x": snap_near(x + sram_width + SRAM_LOGIC_CHANNEL, X_GRID),
+                {"name": names[1], "master": SRAM_MASTER, "x": snap_near(x + sram_width + SRAM_LOGIC_CHANNEL, X_GRID),
                  "y": sram_y, "orient": "R0", "width": sram_width, "height": sram_height}]
 
     program_x = die_centre - pair_width / 2
@@ -337,7 +384,9 @@ def top_plan(ports, instances, sizes, classes, site_height, partition, scan_excl
         "channel": channel,
         "port_strip": strip,
         "centre_strip": centre,
+        "outline_ratio": round(width / height, 4),
         "utilization": round((area + scan_extra) / (width * height - blocked), 4),
+        "centre_utilization": round((area + scan_extra) / (span * centre - SRAMS * sram_width * sram_height), 4),
         "pins": pins,
         "macros": macros,
         "regions": regions,
@@ -415,6 +464,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--partition", help="the partition's floorplan.json, for the top")
+    parser.add_argument("--top-netlist", help="the top synthesized around a black-box partition, for the partition")
     parser.add_argument("--scan-exclude", nargs="*", default=[], help="patterns of flops kept off the chains")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -423,7 +473,10 @@ def main():
     site_height = sizes.get("TAPCELL_ASAP7_75t_R", (0, 0.27))[1]
     ports, instances = read_netlist(args.netlist, args.level)
     if args.level == "hte_channel":
-        plan = partition_plan(ports, instances, sizes, classes, site_height, args.scan_exclude)
+        if not args.top_netlist:
+            sys.exit("floorplan: the partition needs --top-netlist")
+        top_instances = read_netlist(args.top_netlist, "sabaean_hte")[1]
+        plan = partition_plan(ports, instances, sizes, classes, site_height, args.scan_exclude, top_instances)
     else:
         if not args.partition:
             sys.exit("floorplan: the top needs --partition")
@@ -442,6 +495,12 @@ def main():
     print(f"floorplan: {args.level} {die[2]:.3f} x {die[3]:.3f} um, cells {plan['cell_area']:.1f} um2 "
           f"+ scan {plan['scan_area']:.1f} um2 ({plan['scan_flops']} flops), {len(plan['pins'])} pins, "
           f"{len(plan['macros'])} macros")
+    if args.level == "hte_channel":
+        print(f"floorplan: {plan['rows']} rows, for an outline of {plan['outline'][0]:.3f} x {plan['outline'][1]:.3f} um "
+              f"({plan['outline'][0] / plan['outline'][1]:.2f}:1) around a top of {plan['top_area']:.1f} um2")
+    else:
+        print(f"floorplan: outline {plan['outline_ratio']:.2f}:1, centre strip {plan['centre_strip']:.2f} um "
+              f"at {100 * plan['centre_utilization']:.1f}%, channels {plan['channel']:.3f} um")
 
 
 if __name__ == "__main__":

@@ -46,9 +46,17 @@ PARTITION_ABSTRACT := $(BUILD_DIR)/hte_channel/abstract
 sabaean_hte_MACRO_LIBS = $(SRAM_LIB) $(PARTITION_ABSTRACT)/hte_channel_slow.lib
 sabaean_hte_LEFS = $(SRAM_LEF) $(PARTITION_ABSTRACT)/hte_channel.lef
 sabaean_hte_FLOORPLAN_INPUTS = $(BUILD_DIR)/hte_channel/floorplan/floorplan.json
+sabaean_hte_FLOORPLAN_ARGS = --partition $(sabaean_hte_FLOORPLAN_INPUTS)
 hte_channel_MACRO_LIBS =
 hte_channel_LEFS =
-hte_channel_FLOORPLAN_INPUTS =
+hte_channel_FLOORPLAN_INPUTS = $(TOP_SIZE)/sabaean_hte.v
+hte_channel_FLOORPLAN_ARGS = --top-netlist $(hte_channel_FLOORPLAN_INPUTS)
+
+# TOP SIZE FOR THE PARTITION'S BOX
+# The partition's box is chosen for the whole outline, so the top is first synthesized around a
+# black-box partition, for its area alone.
+TOP_SIZE := $(BUILD_DIR)/sabaean_hte/size
+TOP_SIZE_RTL = $(sabaean_hte_RTL) $(PROJECT_ROOT)/rtl/channel/hte_channel.sv
 
 # The top's cells keep their unit's path, for its placement region.
 hte_channel_UNIT_PATHS = 0
@@ -107,8 +115,8 @@ $(BUILD_DIR)/$(1)/keys/floorplan.key: FORCE
 
 $(BUILD_DIR)/$(1)/floorplan.done: $(BUILD_DIR)/$(1)/synth.done $(BUILD_DIR)/$(1)/keys/floorplan.key
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --level $(1) --netlist $$($(1)_BUILD)/synth/$(1).v \
-		--lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_LEFS) --scan-exclude $(SCAN_EXCLUDE) --out $$($(1)_BUILD)/floorplan \
-		$$(if $$($(1)_FLOORPLAN_INPUTS),--partition $$($(1)_FLOORPLAN_INPUTS))
+		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $$($(1)_LEFS) --scan-exclude $(SCAN_EXCLUDE) \
+		--out $$($(1)_BUILD)/floorplan $$($(1)_FLOORPLAN_ARGS)
 	$$($(1)_ORFS) do-floorplan
 	touch $$@
 
@@ -159,6 +167,24 @@ $(eval $(call LEVEL_RULES,sabaean_hte))
 
 # The top reads the partition's views and floorplan.
 $(BUILD_DIR)/sabaean_hte/keys/synth.key $(BUILD_DIR)/sabaean_hte/keys/floorplan.key: $(BUILD_DIR)/hte_channel/abstract.done
+
+# The partition's floorplan reads the top's size.
+$(BUILD_DIR)/hte_channel/keys/floorplan.key: $(BUILD_DIR)/sabaean_hte/size.done
+
+$(BUILD_DIR)/sabaean_hte/keys/size.key: FORCE
+	@$(STAMP) $@ $(TOP_SIZE_RTL) $(sabaean_hte_SDC) $(wildcard $(PROJECT_ROOT)/constraints/*.sdc $(PROJECT_ROOT)/constraints/sabaean_hte/*.sdc) \
+		$(TOOLS_DIR)/synth.tcl $(SRAM_LIB) "=$(SYNTH_DONT_USE)" "=$(SLOW_LIBS)" "=$(sabaean_hte_UNIT_PATHS)"
+
+$(BUILD_DIR)/sabaean_hte/size.done: $(BUILD_DIR)/sabaean_hte/keys/size.key
+	rm -rf $(TOP_SIZE) && mkdir -p $(TOP_SIZE)
+	DESIGN_NAME=sabaean_hte NUM_CORES=$(NUM_CORES) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB)" \
+	SYNTH_UNIT_PATHS=$(sabaean_hte_UNIT_PATHS) SYNTH_BLACKBOXES=hte_channel \
+	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_INCLUDE_DIR=$(PROJECT_ROOT)/rtl/common SYNTH_RTL_FILES="$(TOP_SIZE_RTL)" \
+	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R SYNTH_SDC=$(sabaean_hte_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_OUT_DIR=$(TOP_SIZE) SYNTH_NETLIST=$(TOP_SIZE)/sabaean_hte.v \
+	$(SYNTH_CMD) > $(TOP_SIZE)/synth.log 2>&1 || (tail -20 $(TOP_SIZE)/synth.log; exit 1)
+	touch $@
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to the floorplan and scan targets.
