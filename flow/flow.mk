@@ -206,4 +206,7 @@ check-placed-cases:
 	! $(PYTHON) $(PROJECT_ROOT)/scripts/check_placed.py --def $(CHECK_CASES)/good.def \
 	  --floorplan $(CHECK_CASES)/floorplan.json --config $(CHECK_CASES)/layers_m7.mk | grep "^FAIL routing layers" > /dev/null && \
 	  { echo "check_placed passed the bad setting layers_m7"; exit 1; }; \
+	! $(PYTHON) $(PROJECT_ROOT)/scripts/check_placed.py --def $(CHECK_CASES)/top_long.def \
+	  --floorplan $(CHECK_CASES)/top_floorplan.json --config $(CHECK_CASES)/good.mk | grep "^FAIL outline ratio" > /dev/null && \
+	  { echo "check_placed passed the bad outline top_long"; exit 1; }; \
 	echo "check_placed: every bad case fails"

@@ -116,6 +116,11 @@ def check_outline(design, floorplan, report):
         return
     same = all(abs(a - b) < 0.002 for a, b in zip(design.die, floorplan["die"]))
     report.check(same, f"outline: die {design.die[2]:.3f} x {design.die[3]:.3f} um matches the floorplan")
+    if floorplan["level"] == "sabaean_hte":
+        ratio = (design.die[2] - design.die[0]) / (design.die[3] - design.die[1])
+        report.check(abs(ratio / plan.OUTLINE_RATIO - 1) <= plan.OUTLINE_TOLERANCE,
+                     f"outline ratio: {ratio:.2f}:1 (target {plan.OUTLINE_RATIO}:1 within "
+                     f"{100 * plan.OUTLINE_TOLERANCE:.0f}%)")
 
 
 def check_pins(design, floorplan, report):
