@@ -186,6 +186,19 @@ $(BUILD_DIR)/sabaean_hte/size.done: $(BUILD_DIR)/sabaean_hte/keys/size.key
 	$(SYNTH_CMD) > $(TOP_SIZE)/synth.log 2>&1 || (tail -20 $(TOP_SIZE)/synth.log; exit 1)
 	touch $@
 
+# LAYOUT PICTURE
+# OpenROAD draws the placed top from its DEF, with the placement density over the cells.
+OPENROAD ?= openroad
+LAYOUT_PICTURE := $(PROJECT_ROOT)/doc/layout_placed.png
+.PHONY: picture
+picture: $(BUILD_DIR)/sabaean_hte/place.done
+	rm -f $(sabaean_hte_BUILD)/layout_placed.png
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PARTITION_ABSTRACT)/hte_channel.lef" \
+	PICTURE_DEF=$(sabaean_hte_BUILD)/placed.def PICTURE_WIDTH=1400 PICTURE_OUT=$(sabaean_hte_BUILD)/layout_placed.png \
+	$(OPENROAD) -exit -no_init $(FLOW_DIR)/scripts/picture.tcl > $(sabaean_hte_BUILD)/picture.log 2>&1
+	test -s $(sabaean_hte_BUILD)/layout_placed.png || { tail -5 $(sabaean_hte_BUILD)/picture.log; exit 1; }
+	cp $(sabaean_hte_BUILD)/layout_placed.png $(LAYOUT_PICTURE)
+
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to the floorplan and scan targets.
 CHECK_CASES := $(PROJECT_ROOT)/tests/cases/check_placed
