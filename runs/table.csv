@@ -6,3 +6,6 @@ r04_top_placed,sabaean_hte,placement,-1.845,-5310.000,not timed,0.100,not routed
 r05_top_regions,sabaean_hte,global placement (stopped),,,not timed,0.100,not routed,final HPWL 112117000 um against 2247000 um without regions
 r06_partition_committed_rtl,hte_channel,placement,0.000,0.000,not timed,0.099,not routed,11733 um2 cells in 412.99 x 49.68 um
 r07_top_west_region,sabaean_hte,placement,-1.667,-2799.044,not timed,0.097,not routed,die 1726.3 x 163.1 um
+r08_partition_outline,hte_channel,placement,-0.005,-0.009,not timed,0.099,not routed,11710 um2 cells in 249.70 x 81.54 um
+r09_top_outline,sabaean_hte,placement,-1.312,-754.513,not timed,0.096,not routed,die 1073.1 x 238.1 um (4.51:1)
+r10_top_hub_regions,sabaean_hte,placement,-2.622,-1570.218,not timed,0.098,not routed,die 1073.1 x 238.1 um with one region per column hub
