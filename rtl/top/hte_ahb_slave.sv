@@ -20,6 +20,7 @@ module hte_ahb_slave (
   // HCLK REGISTERS
   output logic [15:0] decode_addr,          // address phase
   input  logic decode_local,
+  input  logic decode_error,
   output logic [15:0] access_addr,          // data phase
   output logic local_write,                 // one cycle, with wdata
   output logic channel_write_done,          // a bridge write answered OKAY, with wdata
@@ -61,7 +62,7 @@ module hte_ahb_slave (
   assign accept = ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout;
 
   always_comb begin
-    if (ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'b00) begin
+    if (ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'b00 || decode_error) begin
       kind = KIND_ERROR;
     end else if (decode_local) begin
       kind = KIND_LOCAL;
@@ -142,7 +143,7 @@ module hte_ahb_slave (
   // DATA PHASE
   assign ahb_hreadyout = state == READY || state == ERROR_SECOND;
   assign ahb_hresp = state == ERROR_FIRST || state == ERROR_SECOND;
-  assign ahb_hrdata = access_local ? local_rdata : bridge_rdata;
+  assign ahb_hrdata = ahb_hresp ? '0 : (access_local ? local_rdata : bridge_rdata);
 
   assign wdata = ahb_hwdata;
   assign local_write = access_local && access_write;

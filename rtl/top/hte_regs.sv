@@ -1,4 +1,4 @@
-// ID, STATUS, IRQ and BIN registers and the interrupt, on hclk.
+// ID, STATUS, IRQ and BIN registers, the interrupt and the address decode for immediate errors, on hclk.
 module hte_regs (
   input  logic hclk,
   input  logic hrst,
@@ -6,6 +6,7 @@ module hte_regs (
   // ACCESS FROM THE SLAVE
   input  logic [15:0] decode_addr,
   output logic decode_local,
+  output logic decode_error,                // answered ERROR at once, without the bridge
   input  logic [15:0] access_addr,
   input  logic local_write,
   input  logic channel_write_done,
@@ -42,6 +43,8 @@ module hte_regs (
   localparam logic [15:0] ADDR_BIN = 16'h0014;
   localparam logic [31:0] ID_VALUE = 32'h4854_4531;
 
+  localparam logic [15:0] ADDR_LAST_LOW = 16'h0030;
+
   localparam int STATUS_STEP_ACTIVE = 0;
   localparam int STATUS_FLUSH_OR_CLEAR = 3;
   localparam int STATUS_BITMAP_BUSY = 4;
@@ -61,14 +64,38 @@ module hte_regs (
   logic [3:0] irq_pending;
   logic [3:0] irq_next;
   logic irq_enable;
+  logic program_copy;
+  logic running_copy;
   logic bin_refused_last;
   logic [9:0] status_word;
+  logic in_low;
+  logic in_overflow;
+  logic in_range;
+  logic in_cfg;
+  logic in_program;
+  logic in_bitmap;
+  logic mapped;
 
   // DECODE
   assign decode_local = decode_addr == ADDR_ID
                      || decode_addr == ADDR_STATUS
                      || decode_addr == ADDR_IRQ
                      || decode_addr == ADDR_BIN;
+
+  assign in_low = decode_addr[15:6] == 10'd0 && decode_addr[5:0] <= ADDR_LAST_LOW[5:0];
+  assign in_overflow = decode_addr[15:6] == 10'd1;
+  assign in_range = decode_addr[15:6] == 10'd4;
+  assign in_cfg = decode_addr[15:13] == 3'b001;
+  assign in_program = decode_addr[15:12] == 4'h4;
+  assign in_bitmap = decode_addr[15];
+  assign mapped = in_low || in_overflow || in_range || in_cfg || in_program || in_bitmap;
+
+  // The channel side refuses the same accesses after the bridge's wait
+  // states. It still does so for an access in the first cycles of a step,
+  // before the step's status has reached this side.
+  assign decode_error = !mapped
+                     || (in_bitmap && channel_status[STATUS_BITMAP_BUSY])
+                     || (in_program && channel_status[STATUS_STEP_ACTIVE] && decode_addr[11] == running_copy);
 
   // CHANNEL STATUS
   hte_sync #(
@@ -131,15 +158,25 @@ module hte_regs (
     end
   end
 
-  // CONFIG[2] COPY
-  // CONFIG lives in the channel domain, so its interrupt enable is copied
-  // from every write that the channel side answers OKAY. The copy follows the
-  // channel reset, not hresetn, as CONFIG itself does.
+  // CONFIG COPIES
+  // CONFIG lives in the channel domain, so its program select and interrupt
+  // enable are copied from every write that the channel side answers OKAY.
+  // The copies follow the channel reset, not hresetn, as CONFIG itself does.
+  // The running copy stands still while a step is seen, because the host may
+  // rewrite CONFIG[0] for the next step while this one runs.
   always_ff @(posedge hclk) begin
     if (channel_in_reset) begin
       irq_enable <= 1'b0;
-    end else if (channel_write_done && access_addr == ADDR_CONFIG) begin
-      irq_enable <= wdata[2];
+      program_copy <= 1'b0;
+      running_copy <= 1'b0;
+    end else begin
+      if (channel_write_done && access_addr == ADDR_CONFIG) begin
+        irq_enable <= wdata[2];
+        program_copy <= wdata[0];
+      end
+      if (!channel_status[STATUS_STEP_ACTIVE]) begin
+        running_copy <= program_copy;
+      end
     end
   end
 

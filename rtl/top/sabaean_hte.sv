@@ -182,6 +182,7 @@ module sabaean_hte
   // HCLK SIDE
   logic [15:0] decode_addr;
   logic decode_local;
+  logic decode_error;
   logic [15:0] access_addr;
   logic local_write;
   logic channel_write_done;
@@ -328,6 +329,7 @@ module sabaean_hte
     .ahb_hresp(ahb_hresp),
     .decode_addr(decode_addr),
     .decode_local(decode_local),
+    .decode_error(decode_error),
     .access_addr(access_addr),
     .local_write(local_write),
     .channel_write_done(channel_write_done),
@@ -345,6 +347,7 @@ module sabaean_hte
     .hrst(hrst),
     .decode_addr(decode_addr),
     .decode_local(decode_local),
+    .decode_error(decode_error),
     .access_addr(access_addr),
     .local_write(local_write),
     .channel_write_done(channel_write_done),

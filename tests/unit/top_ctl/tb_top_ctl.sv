@@ -13,7 +13,10 @@ module tb_top_ctl;
   localparam logic [15:0] ADDR_STATUS = 16'h000C;
   localparam logic [15:0] ADDR_IRQ = 16'h0010;
   localparam logic [15:0] ADDR_BIN = 16'h0014;
-  localparam logic [15:0] ADDR_RANGE = 16'h0100;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_RANGE = 16'h2000;   // channel 0 configuration, 256 words
+  localparam logic [15:0] ADDR_PROGRAM = 16'h4000;
+  localparam logic [15:0] ADDR_BITMAP = 16'h8000;
   localparam logic [15:0] ADDR_ERROR = 16'hF000;   // the responder answers ERROR from here up
 
   // CLOCKS AND RESETS
@@ -59,6 +62,7 @@ module tb_top_ctl;
 
   logic [15:0] decode_addr;
   logic decode_local;
+  logic decode_error;
   logic [15:0] access_addr;
   logic local_write;
   logic channel_write_done;
@@ -169,6 +173,7 @@ module tb_top_ctl;
     .ahb_hresp(hresp),
     .decode_addr(decode_addr),
     .decode_local(decode_local),
+    .decode_error(decode_error),
     .access_addr(access_addr),
     .local_write(local_write),
     .channel_write_done(channel_write_done),
@@ -186,6 +191,7 @@ module tb_top_ctl;
     .hrst(hrst),
     .decode_addr(decode_addr),
     .decode_local(decode_local),
+    .decode_error(decode_error),
     .access_addr(access_addr),
     .local_write(local_write),
     .channel_write_done(channel_write_done),
@@ -274,6 +280,7 @@ module tb_top_ctl;
   logic [31:0] pending_wdata;
   int executed_writes = 0;
   int executed_in_hold = 0;
+  int bus_requests = 0;
 
   int chan_edges = 0;
 
@@ -295,6 +302,7 @@ module tb_top_ctl;
       end
     end else begin
       if (bus_req) begin
+        bus_requests++;
         if (responding) begin
           errors++;
           $display("FAIL at %0t ps: second bus request while one is open", $time);
@@ -649,6 +657,64 @@ module tb_top_ctl;
     check(!data[7] && !data[9], $sformatf("writing the current bin starts nothing, STATUS 0x%08h", data));
   endtask
 
+  // Unmapped addresses, the bitmaps while STATUS[4] is set and the running
+  // program SRAM answer ERROR from the hclk side, with no wait state and no
+  // request to the channel side.
+  task automatic expect_immediate_error(input logic write, input logic [15:0] addr, input string what);
+    int requests_before;
+    requests_before = bus_requests;
+    queue.delete();
+    push(write, addr, 32'h5A5A_5A5A);
+    start_queue();
+    run_queue();
+    hclk_cycles(8);
+    check(queue[0].error === 1'b1 && queue[0].waits == 1 && bus_requests == requests_before,
+          $sformatf("%s at 0x%04h: error %0b after %0d waits, %0d channel requests", what, addr, queue[0].error,
+                    queue[0].waits, bus_requests - requests_before));
+  endtask
+
+  task automatic expect_bridged(input logic [15:0] addr, input string what);
+    logic [31:0] data;
+    logic error;
+    int requests_before;
+    requests_before = bus_requests;
+    read_word(addr, data, error);
+    check(error === 1'b0 && bus_requests == requests_before + 1, $sformatf("%s at 0x%04h reached the channel side", what, addr));
+  endtask
+
+  task automatic test_immediate_errors();
+    expect_immediate_error(1'b1, 16'h0034, "unmapped write");
+    expect_immediate_error(1'b0, 16'h0080, "unmapped read");
+    expect_immediate_error(1'b0, 16'h0140, "unmapped read after the ranges");
+    expect_immediate_error(1'b1, 16'h1FFC, "unmapped write below the partitions");
+    expect_immediate_error(1'b0, 16'h5000, "unmapped read after the programs");
+    expect_bridged(16'h0030, "STEP_COLS");
+    expect_bridged(16'h007C, "OVERFLOW15");
+    expect_bridged(ADDR_BITMAP, "bitmap read while idle");
+
+    status_next[4] = 1'b1;
+    hclk_cycles(8);
+    expect_immediate_error(1'b0, ADDR_BITMAP + 16'h7FFC, "bitmap read while busy");
+    expect_immediate_error(1'b1, ADDR_BITMAP, "bitmap write while busy");
+    status_next[4] = 1'b0;
+    hclk_cycles(8);
+    expect_bridged(ADDR_BITMAP + 16'h0800, "bitmap read after busy");
+
+    expect_write(ADDR_CONFIG, 32'h1, "CONFIG program 1");
+    expected[ADDR_CONFIG[9:2]] = 32'h1;
+    status_next[0] = 1'b1;
+    hclk_cycles(8);
+    expect_immediate_error(1'b1, ADDR_PROGRAM + 16'h0810, "write to the running program");
+    expect_bridged(ADDR_PROGRAM + 16'h0010, "read of the other program");
+    expect_write(ADDR_CONFIG, 32'h0, "CONFIG program 0 during the step");
+    expected[ADDR_CONFIG[9:2]] = 32'h0;
+    expect_immediate_error(1'b0, ADDR_PROGRAM + 16'h0800, "read of the running program after CONFIG changed");
+    expect_bridged(ADDR_PROGRAM, "read of the next step's program");
+    status_next[0] = 1'b0;
+    hclk_cycles(8);
+    expect_bridged(ADDR_PROGRAM + 16'h0800, "read of program 1 after the step");
+  endtask
+
   task automatic test_bin_switch(input logic to_bin);
     logic [31:0] data;
     logic error;
@@ -878,6 +944,8 @@ module tb_top_ctl;
     test_interrupts();
     $display("%0t ps: bin refused", $time);
     test_bin_refused();
+    $display("%0t ps: immediate errors", $time);
+    test_immediate_errors();
     $display("%0t ps: bin switch", $time);
     test_bin_switch(1'b1);
     $display("%0t ps: channel reset alone", $time);
