@@ -37,6 +37,7 @@ module hte_regs (
 );
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
   localparam logic [15:0] ADDR_CONFIG = 16'h0008;
   localparam logic [15:0] ADDR_STATUS = 16'h000C;
   localparam logic [15:0] ADDR_IRQ = 16'h0010;
@@ -66,7 +67,9 @@ module hte_regs (
   logic irq_enable;
   logic program_copy;
   logic running_copy;
+  logic ctrl_request_done;
   logic bin_refused_last;
+  logic channel_refusal_hidden;
   logic [9:0] status_word;
   logic in_low;
   logic in_overflow;
@@ -188,11 +191,25 @@ module hte_regs (
                  || channel_status[STATUS_FLUSH_OR_CLEAR]
                  || channel_status[STATUS_BITMAP_BUSY];
 
+  // LAST REQUEST REFUSED
+  // STATUS[9] tells the outcome of the last start, clear or BIN write. A BIN
+  // write hides a refusal that the channel side still shows, until the
+  // channel side reports again (a CTRL request answered, or a step's end).
+  assign ctrl_request_done = channel_write_done && access_addr == ADDR_CTRL && wdata[1:0] != 2'b00;
+
   always_ff @(posedge hclk) begin
-    if (hrst || bin_request) begin
+    if (hrst || bin_request || ctrl_request_done) begin
       bin_refused_last <= 1'b0;
     end else if (bin_refused) begin
       bin_refused_last <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (channel_in_reset || ctrl_request_done || channel_event[0] || channel_event[2]) begin
+      channel_refusal_hidden <= 1'b0;
+    end else if (bin_request) begin
+      channel_refusal_hidden <= 1'b1;
     end
   end
 
@@ -202,7 +219,7 @@ module hte_regs (
     status_word[5] = channel_in_reset;
     status_word[7] = bin_running;
     status_word[8] = bin;
-    status_word[STATUS_REFUSED] = channel_status[STATUS_REFUSED] || bin_refused_last;
+    status_word[STATUS_REFUSED] = (channel_status[STATUS_REFUSED] && !channel_refusal_hidden) || bin_refused_last;
   end
 
   // READ

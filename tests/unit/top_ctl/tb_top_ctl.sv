@@ -651,10 +651,40 @@ module tb_top_ctl;
     status_next[0] = 1'b0;
     expect_write(ADDR_IRQ, 32'hF, "IRQ clear");
     hclk_cycles(8);
+    expect_write(ADDR_CTRL, 32'h2, "CTRL clear after a refused switch");
+    expected[ADDR_CTRL[9:2]] = 32'h2;
+    read_word(ADDR_STATUS, data, error);
+    check(!data[9], $sformatf("an answered CTRL request clears a refused switch from STATUS[9], STATUS 0x%08h", data));
+    status_next[0] = 1'b1;
+    hclk_cycles(8);
+    expect_write(ADDR_BIN, 32'h1, "second BIN write during a step");
+    hclk_cycles(4);
+    read_word(ADDR_STATUS, data, error);
+    check(data[9] && !data[7], $sformatf("a second switch during a step is refused, STATUS 0x%08h", data));
+    status_next[0] = 1'b0;
+    hclk_cycles(8);
     expect_write(ADDR_BIN, 32'h0, "BIN write of the current bin");
     hclk_cycles(4);
     read_word(ADDR_STATUS, data, error);
-    check(!data[7] && !data[9], $sformatf("writing the current bin starts nothing, STATUS 0x%08h", data));
+    check(!data[7] && !data[9], $sformatf("writing the current bin starts nothing and clears STATUS[9], STATUS 0x%08h", data));
+
+    // A refusal on the channel side shows until a BIN write, and again with its next report
+    status_next[9] = 1'b1;
+    toggles_next[2] = !toggles_next[2];
+    hclk_cycles(8);
+    read_word(ADDR_STATUS, data, error);
+    check(data[9], $sformatf("a channel refusal sets STATUS[9], STATUS 0x%08h", data));
+    expect_write(ADDR_BIN, 32'h0, "BIN write after a channel refusal");
+    hclk_cycles(4);
+    read_word(ADDR_STATUS, data, error);
+    check(!data[9], $sformatf("a BIN write clears STATUS[9] after a channel refusal, STATUS 0x%08h", data));
+    toggles_next[2] = !toggles_next[2];
+    hclk_cycles(8);
+    read_word(ADDR_STATUS, data, error);
+    check(data[9], $sformatf("a new channel refusal sets STATUS[9] again, STATUS 0x%08h", data));
+    status_next[9] = 1'b0;
+    expect_write(ADDR_IRQ, 32'hF, "IRQ clear");
+    hclk_cycles(8);
   endtask
 
   // Unmapped addresses, the bitmaps while STATUS[4] is set and the running
