@@ -65,6 +65,7 @@ module hte_regs (
   logic [3:0] irq_pending;
   logic [3:0] irq_next;
   logic irq_enable;
+  logic irq_enable_next;
   logic program_copy;
   logic running_copy;
   logic ctrl_request_done;
@@ -157,7 +158,7 @@ module hte_regs (
       irq <= 1'b0;
     end else begin
       irq_pending <= irq_next;
-      irq <= irq_enable && irq_pending != '0;
+      irq <= irq_enable_next && irq_next != '0;
     end
   end
 
@@ -167,14 +168,22 @@ module hte_regs (
   // The copies follow the channel reset, not hresetn, as CONFIG itself does.
   // The running copy stands still while a step is seen, because the host may
   // rewrite CONFIG[0] for the next step while this one runs.
-  always_ff @(posedge hclk) begin
+  always_comb begin
+    irq_enable_next = irq_enable;
     if (channel_in_reset) begin
-      irq_enable <= 1'b0;
+      irq_enable_next = 1'b0;
+    end else if (channel_write_done && access_addr == ADDR_CONFIG) begin
+      irq_enable_next = wdata[2];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    irq_enable <= irq_enable_next;
+    if (channel_in_reset) begin
       program_copy <= 1'b0;
       running_copy <= 1'b0;
     end else begin
       if (channel_write_done && access_addr == ADDR_CONFIG) begin
-        irq_enable <= wdata[2];
         program_copy <= wdata[0];
       end
       if (!channel_status[STATUS_STEP_ACTIVE]) begin
