@@ -13,7 +13,7 @@ module hte_bin_ctrl (
   output logic running,
 
   // CHANNEL DOMAIN
-  input  logic drained,
+  input  logic drained,             // given only while the channel side sees the hold
   output logic hold,
 
   // CLOCKS
@@ -30,7 +30,8 @@ module hte_bin_ctrl (
     DRAIN,
     OPEN,
     SELECT,
-    CLOSE
+    CLOSE,
+    RELEASE
   } state_t;
 
   state_t state;
@@ -153,6 +154,14 @@ module hte_bin_ctrl (
           CLOSE: begin
             if (!root_enabled_seen[!bin]) begin
               hold <= 1'b0;
+              state <= RELEASE;
+            end
+          end
+
+          // The channel reports drained only while it sees the hold, so the
+          // next switch cannot start on the level left over from this one.
+          RELEASE: begin
+            if (!drained_seen) begin
               done <= 1'b1;
               state <= IDLE;
             end

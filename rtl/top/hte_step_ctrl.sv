@@ -51,6 +51,7 @@ module hte_step_ctrl
 
   localparam int DRAIN_CONFIRM = 4;      // cycles of drained before a step may flush
   localparam int RETURN_WAIT = 64;       // RL_MAX and the read-return pipeline after the last credit
+  localparam int SETTLE = 15;            // a refresh tick sent just before the hold shows in drained by then
   localparam int LINGER = 15;            // cycles a partition keeps running after an event
 
   typedef enum logic [2:0] {
@@ -67,6 +68,7 @@ module hte_step_ctrl
   logic [3:0] linger;
   logic [2:0] drained_count;
   logic [6:0] return_count;
+  logic [3:0] hold_count;
   logic step_done;
   logic refused;
   logic all_ready;
@@ -221,12 +223,23 @@ module hte_step_ctrl
     end
   end
 
-  // DRAINED
+  // DRAINED FOR THE BIN SWITCH
+  // Given only once the hold has stopped refresh for long enough that a tick sent before it shows in
+  // the partitions' drained, and dropped with the hold, so the bin control never acts on an old level.
+  always_ff @(posedge clk) begin
+    if (rst || !hold) begin
+      hold_count <= '0;
+    end else if (hold_count != 4'(SETTLE)) begin
+      hold_count <= hold_count + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drained <= 1'b0;
     end else begin
-      drained <= all_drained && state == IDLE && !access_pending && !gen_busy && bitmaps_idle && !clear_busy;
+      drained <= hold && hold_count == 4'(SETTLE) && all_drained && all_ready && state == IDLE && !access_pending
+                 && !gen_busy && bitmaps_idle && !clear_busy && cfg_wake == '0;
     end
   end
 

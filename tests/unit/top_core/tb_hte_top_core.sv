@@ -71,6 +71,7 @@ module tb_hte_top_core;
   logic [7:0][1:0][SEQ_W-1:0] fail_seq;
   logic [7:0] part_drained;
   logic [7:0] part_ready;
+  logic [7:0] model_drained;
 
   hte_clk_gate u_trunk (
     .clk(clk_free),
@@ -152,9 +153,53 @@ module tb_hte_top_core;
       .fail_lanes(fail_lanes[channel]),
       .fail_addr(fail_addr[channel]),
       .fail_seq(fail_seq[channel]),
-      .drained(part_drained[channel]),
+      .drained(model_drained[channel]),
       .ready(part_ready[channel])
     );
+  end
+
+  // DRAINED AT THE PARTITION PINS
+  // keep_busy holds a partition undrained, as a lost read strobe would. With tick_busy_cycles set, each
+  // tick also keeps its partition undrained for that long, from the fourth edge after the tick at its
+  // pin, as a REFpb and its tRFCpb do in a real partition.
+  logic [7:0] keep_busy = '0;
+  int tick_busy_cycles = 0;
+  logic [7:0][2:0] tick_delay;
+  int tick_busy [CHANNELS];
+
+  always @(posedge clk_free) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      tick_delay[channel] <= {tick_delay[channel][1:0], refresh_tick[channel]};
+      if (rst) begin
+        tick_busy[channel] <= 0;
+      end else if (tick_delay[channel][2] && tick_busy_cycles > 0) begin
+        tick_busy[channel] <= tick_busy_cycles;
+      end else if (tick_busy[channel] > 0) begin
+        tick_busy[channel] <= tick_busy[channel] - 1;
+      end
+    end
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_drained
+    assign part_drained[channel] = model_drained[channel] && !keep_busy[channel] && tick_busy[channel] == 0;
+  end
+
+  // Once drained is reported under a hold, no partition may become busy until the hold falls.
+  logic drained_reported = 1'b0;
+  int drained_reports = 0;
+
+  always @(posedge clk_free) begin
+    if (!hold) begin
+      drained_reported <= 1'b0;
+    end else if (drained) begin
+      if (!drained_reported) begin
+        drained_reports <= drained_reports + 1;
+      end
+      drained_reported <= 1'b1;
+    end
+    if (hold && drained_reported && part_drained != '1) begin
+      report_error("a partition became busy after drained was reported");
+    end
   end
 
   // MERGE BUFFER WATCH
@@ -836,6 +881,38 @@ module tb_hte_top_core;
     read_word(16'h8000, data);
   endtask
 
+  // Holds that start at every phase of the tick interval, with ticks that keep a partition busy.
+  task automatic test_hold_against_ticks();
+    int reports_before;
+    $display("bin switch hold against refresh ticks");
+    tick_busy_cycles = 30;
+    write_word(ADDR_REFRESH_TICK, 32'd41);
+    reports_before = drained_reports;
+    for (int phase = 0; phase < 41; phase++) begin
+      wait_cycles(41 + phase);
+      hold = 1'b1;
+      wait_cycles(4);
+      if (drained) begin
+        report_error("drained reported within four cycles of the hold");
+      end
+      wait_cycles(56);
+      if (!drained) begin
+        report_error($sformatf("not drained 60 cycles into a hold at phase %0d", phase));
+      end
+      hold = 1'b0;
+      wait_cycles(3);
+      if (drained) begin
+        report_error("drained still reported after the hold fell");
+      end
+    end
+    if (drained_reports - reports_before != 41) begin
+      report_error($sformatf("drained reported in %0d of 41 holds", drained_reports - reports_before));
+    end
+    write_word(ADDR_REFRESH_TICK, 32'd0);
+    tick_busy_cycles = 0;
+    wait_cycles(60);
+  endtask
+
   task automatic test_refresh_and_hold();
     int ticks_before;
     $display("refresh ticks and hold");
@@ -915,6 +992,7 @@ module tb_hte_top_core;
     test_clear();
     test_busy_errors();
     test_refresh_and_hold();
+    test_hold_against_ticks();
     test_reset_mid_step();
 
     if (errors == 0) begin

@@ -291,7 +291,7 @@ module tb_top_ctl;
   always @(posedge chan_clk) begin
     status <= status_next;
     toggles <= toggles_next;
-    drained <= drained_next;
+    drained <= drained_next && channel_hold;  // the core reports drained only under the hold
     bus_ack <= 1'b0;
     if (chan_rst) begin
       responding <= 1'b0;
