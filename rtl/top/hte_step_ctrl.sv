@@ -33,6 +33,7 @@ module hte_step_ctrl
   input  logic refresh_soon,
   input  logic refresh_tick,
   output logic [CHANNELS-1:0] part_run_request,
+  output logic refresh_defer,
 
   // OWN TRUNK
   input  logic access_pending,
@@ -50,8 +51,7 @@ module hte_step_ctrl
 );
 
   localparam int DRAIN_CONFIRM = 4;      // cycles of drained before a step may flush
-  localparam int RETURN_WAIT = 64;       // RL_MAX and the read-return pipeline after the last credit
-  localparam int SETTLE = 15;            // a refresh tick sent just before the hold shows in drained by then
+  localparam int SETTLE = 15;            // a refresh tick sent just before the hold or the drain shows in drained by then
   localparam int LINGER = 15;            // cycles a partition keeps running after an event
 
   typedef enum logic [2:0] {
@@ -67,7 +67,7 @@ module hte_step_ctrl
   logic reset_wake;
   logic [3:0] linger;
   logic [2:0] drained_count;
-  logic [6:0] return_count;
+  logic [3:0] settle_count;
   logic [3:0] hold_count;
   logic step_done;
   logic refused;
@@ -107,6 +107,7 @@ module hte_step_ctrl
       clear_done_toggle <= 1'b0;
       refused_toggle <= 1'b0;
       drained_count <= '0;
+      settle_count <= '0;
     end else begin
       if (refuse) begin
         refused <= 1'b1;
@@ -133,23 +134,25 @@ module hte_step_ctrl
             stop_toggle <= ~stop_toggle;
           end
           drained_count <= '0;
-          return_count <= '0;
+          settle_count <= '0;
           if (start_echo == start_toggle && !gen_busy && credits_back) begin
             state <= STEP_DRAIN;
           end
         end
 
-        // Every word has left the queues here, so a drained level seen for a few cycles is no longer stale.
-        // Refresh can keep a partition from draining for as long as ticks come, so the step also goes on
-        // once the last read issued can no longer return a fail record.
+        // Every word has left the queues here. Refresh ticks are deferred from now on, because a
+        // partition that keeps refreshing never drains, and the drained level is taken only after
+        // the last tick sent has had time to show in it.
         STEP_DRAIN: begin
-          return_count <= return_count + 7'd1;
-          if (!all_drained) begin
+          if (settle_count != 4'(SETTLE)) begin
+            settle_count <= settle_count + 4'd1;
+          end
+          if (!all_drained || settle_count != 4'(SETTLE)) begin
             drained_count <= '0;
           end else if (drained_count != 3'(DRAIN_CONFIRM - 1)) begin
             drained_count <= drained_count + 3'd1;
           end
-          if ((all_drained && drained_count == 3'(DRAIN_CONFIRM - 1)) || return_count == 7'(RETURN_WAIT)) begin
+          if (drained_count == 3'(DRAIN_CONFIRM - 1)) begin
             state <= STEP_FLUSH;
           end
         end
@@ -222,6 +225,8 @@ module hte_step_ctrl
       end
     end
   end
+
+  assign refresh_defer = state == STEP_DRAIN;
 
   // DRAINED FOR THE BIN SWITCH
   // Given only once the hold has stopped refresh for long enough that a tick sent before it shows in

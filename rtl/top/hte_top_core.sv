@@ -96,6 +96,7 @@ module hte_top_core
   logic [CHANNELS-1:0] part_run_request;
   logic refresh_pulse;
   logic refresh_soon;
+  logic refresh_defer;
 
   // generator
   logic start_echo;
@@ -226,6 +227,7 @@ module hte_top_core
     .refresh_soon(refresh_soon),
     .refresh_tick(refresh_pulse),
     .part_run_request(part_run_request),
+    .refresh_defer(refresh_defer),
     .access_pending(access_pending),
     .core_reset(core_reset),
     .run(run),
@@ -243,6 +245,7 @@ module hte_top_core
     .clk(clk_free),
     .rst(rst),
     .hold(hold),
+    .defer(refresh_defer),
     .bin_lo(bin_lo),
     .interval_hi(refresh_interval_hi),
     .interval_lo(refresh_interval_lo),

@@ -202,6 +202,21 @@ module tb_hte_top_core;
     end
   end
 
+  // No tick leaves the top while a step's drain defers them. The two cycles allow for a tick that was
+  // already in the timer's and the hub's output registers.
+  logic [2:0] defer_history = '0;
+  int deferred_cycles = 0;
+
+  always @(posedge clk_free) begin
+    defer_history <= {defer_history[1:0], dut.refresh_defer};
+    if (defer_history == 3'b111) begin
+      deferred_cycles <= deferred_cycles + 1;
+      if (refresh_tick[0]) begin
+        report_error("refresh tick during a step's drain");
+      end
+    end
+  end
+
   // MERGE BUFFER WATCH
   int peak_occupancy;
   int hold_cycles;
@@ -913,6 +928,48 @@ module tb_hte_top_core;
     wait_cycles(60);
   endtask
 
+  // A step ends only once every partition has drained, and ticks that fall due meanwhile are sent afterwards.
+  task automatic test_drain_with_refresh();
+    logic [63:0] words [$];
+    bit loop_error;
+    int start_cycle;
+    int ticks_before;
+    int expected_ticks;
+    $display("step end with a partition that does not drain, and refresh deferred");
+    set_range(3, 0, 0, 0, 3, 0, 3, 0, 0, 0, 31);
+    words = '{op_elem(2, 3, 0, 0, 1, 1, 0), op_end()};
+    load_program(0, words);
+    expand_program(0, loop_error);
+    clear_records();
+    tick_busy_cycles = 30;
+    write_word(ADDR_REFRESH_TICK, 32'd40);
+    deferred_cycles = 0;
+    ticks_before = tick_count[0];
+    start_cycle = cycle;
+    keep_busy[6] = 1'b1;
+    start_step();
+    wait (dut.refresh_defer);
+    wait_cycles(400);
+    if (!status[0]) begin
+      report_error("the step ended while a partition had not drained");
+    end
+    keep_busy[6] = 1'b0;
+    wait_step_done(2000);
+    check_streams(16'hFFFF, expected.size());
+    wait_cycles(200);
+    expected_ticks = (cycle - start_cycle) / 40;
+    $display("%0d cycles with ticks deferred, %0d ticks over %0d cycles", deferred_cycles,
+             tick_count[0] - ticks_before, cycle - start_cycle);
+    if (deferred_cycles < 400 || tick_count[0] - ticks_before < expected_ticks - 1
+        || tick_count[0] - ticks_before > expected_ticks + 1) begin
+      report_error($sformatf("%0d ticks in %0d cycles with a drain of %0d cycles", tick_count[0] - ticks_before,
+                             cycle - start_cycle, deferred_cycles));
+    end
+    write_word(ADDR_REFRESH_TICK, 32'd0);
+    tick_busy_cycles = 0;
+    wait_cycles(60);
+  endtask
+
   task automatic test_refresh_and_hold();
     int ticks_before;
     $display("refresh ticks and hold");
@@ -993,6 +1050,7 @@ module tb_hte_top_core;
     test_busy_errors();
     test_refresh_and_hold();
     test_hold_against_ticks();
+    test_drain_with_refresh();
     test_reset_mid_step();
 
     if (errors == 0) begin
