@@ -117,3 +117,8 @@ runs are named by their plusargs (``test=NAME``).
      - serious
      - PRE and PREA wait for tRTP or tWR of their banks and count only the columns issued since the last PREA.
      - Murphi bank protocol model, switches ``PRE_IGNORES_RTP_WR`` and ``LAST_SEQ_KEPT_AT_PREA``; unit bench of ``pc_control``
+   * - R15
+     - With the measured sizes the outline grows to about 1073 x 238 um, so the worst clock wire from the west pins to a far partition is about 975 um instead of 620. At the plan's pricing of 0.43 ps/um that is about 716 ps of insertion against 600, and the command stream reaches the farthest hub over about 410 um instead of 350.
+     - serious, open
+     - Not fixed yet. Candidates are a clock entry nearer the die centre, which the requirement's west-edge clock pins rule out, a smaller design (the merge buffers and the read tracker), or a faster trunk (wider M7 and stronger repeaters). The first clock tree measures it.
+     - flat insertion and skew script at the first clock tree

@@ -426,4 +426,36 @@ every DFI timing rule and injects lane faults.
 Measured sizes
 --------------
 
-This section is filled from the first synthesis of each level.
+The first synthesis, at the slow corner with registers kept by name, gave
+these counts. The partition is more than twice the estimate at any value of
+``BANK_TIMERS``; the read tracker (46 tags of 46 bits per PC, for RL_MAX), the
+two 320-bit DFI data paths per PC and the bank state dominate it. The top's
+own logic is nearly ten times its estimate, almost all of it the sixteen
+merge buffers of 44 entries that the skid derivation requires.
+
+================================== ============== ============ ==================
+design                             instances      registers    source
+================================== ============== ============ ==================
+partition, ``BANK_TIMERS`` = 48    62,007         16,117       synthesis for area
+partition, ``BANK_TIMERS`` = 48    63,471         17,250       flow settings, func_hi SDC
+partition, ``BANK_TIMERS`` = 32    51,348         14,297       synthesis for area
+top, own logic                     141,796        44,622       flow settings, partitions as blocks
+top, one PC's bitmap capture       about 7,500    2,359        per merge buffer
+top, generator                     about 13,500                row planner 8,800 of it
+================================== ============== ============ ==================
+
+``BANK_TIMERS`` is therefore set to 32, the value in the accepted range whose
+partition comes nearest 24,000 instances. A 12-high stack is then tested one
+SID group of two SIDs at a time, with ``SID_BASE`` selecting the group.
+
+Measured floorplan
+~~~~~~~~~~~~~~~~~~
+
+The floorplan generator sizes the partition box from the synthesized area at
+56% utilization and takes the even row count that brings the outline nearest
+4.5:1. With the measured sizes the partition box is 249.7 x 81.5 um (298 rows)
+at ``BANK_TIMERS`` = 48 and 234.1 x 72.4 um (264 rows) at 32. The outline is
+1073.1 x 238.1 um (4.51:1) with channels of 11.66 um, port strips of
+4.32 um and a centre strip of 66.4 um, in which the top's cells fill 50% of
+the area beside the SRAMs. The estimates in the section Floorplan above are
+the plan's starting point and are kept for the record.
