@@ -53,7 +53,8 @@ modes = ["func_lo"]
 input_ns = [0.0, 0.54]
 output_ns = [0.0, 0.54]
 
-# Inner-edge ports leave 40% of the period to the top's hub registers and wires.
+# Inner-edge ports leave 40% of the period to the top's hub registers and wires. The scan ports on the same
+# edge move data only in scan_shift and have no budget in the functional modes.
 [[timing.port]]
 name = "cfg_*"
 modes = ["func_hi"]
@@ -91,18 +92,6 @@ input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 
 [[timing.port]]
-name = "scan_in*"
-modes = ["func_hi"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func_hi"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
 name = "cfg_*"
 modes = ["func_lo"]
 input_ns = [0.0, 0.5]
@@ -134,18 +123,6 @@ output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "clk_run"
-modes = ["func_lo"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func_lo"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "scan_out*"
 modes = ["func_lo"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]

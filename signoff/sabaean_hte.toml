@@ -44,34 +44,14 @@ period_ns = 1.25
 uncertainty_ns = [0.008, 0.038]
 
 # PORT BUDGETS
-# Scan ports are budgeted like the DFI ports in the functional modes, and every data port leaves 40% of the
-# shift period to the tester in scan_shift.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func_hi"]
-input_ns = [0.0, 0.36]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func_hi"]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func_lo"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func_lo"]
-output_ns = [0.0, 0.5]
-
 # irq is an hclk output like the AHB-Lite ones.
 [[timing.port]]
 name = "irq"
 modes = ["func_hi", "func_lo"]
 output_ns = [0.0, 1.25]
 
+# Every data port leaves 40% of the shift period to the tester in scan_shift. The scan ports move data only
+# there and have no budget in the functional modes.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]

@@ -13,6 +13,9 @@ source [file join $constraints clock_mux.sdc]
 # Scan is off in the functional modes, which closes the scan leg and puts every scan flop on its D input.
 # The tester holds its shift clock low meanwhile.
 set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]
+# The scan flops also check SI without a condition on SE, so a held scan_en leaves their chain paths timed.
+# The SI checks are disabled instead, since no flop takes SI in these modes.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFHx*_ASAP7_75t_*]
 
 source [file join $constraints common.sdc]
 
@@ -36,10 +39,16 @@ set_output_delay {*}$outside -max $dfi_delay $dfi_outputs
 set_output_delay {*}$outside -min 0 $dfi_outputs
 
 set edge_inputs [get_ports {clk_run refresh_tick fail_hold cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cmd_row_valid
-  cmd_row[*] cmd_col_valid cmd_col[*] cmd_pc_en[*] scan_in[*]}]
+  cmd_row[*] cmd_col_valid cmd_col[*] cmd_pc_en[*]}]
 set edge_outputs [get_ports {cfg_ack cfg_rdata[*] cmd_row_credit[*] cmd_col_credit[*] cmd_maint_req[*]
-  cmd_maint_ack[*] fail_pc*_valid fail_pc*_lanes[*] fail_pc*_addr[*] fail_pc*_seq[*] sts_* scan_out[*]}]
+  cmd_maint_ack[*] fail_pc*_valid fail_pc*_lanes[*] fail_pc*_addr[*] fail_pc*_seq[*] sts_*}]
 set_input_delay {*}$outside -max $edge_delay $edge_inputs
 set_input_delay {*}$outside -min 0 $edge_inputs
 set_output_delay {*}$outside -max $edge_delay $edge_outputs
 set_output_delay {*}$outside -min 0 $edge_outputs
+
+# Scan data moves only in scan_shift, so the scan ports get a clock here and no budget. scan_in reaches
+# only SI pins. scan_out follows the last flop of its chain, and its arc in the views carries the chain on
+# into the top's flops.
+set_input_delay {*}$outside 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside 0 [get_ports scan_out[*]]

@@ -23,6 +23,9 @@ set_case_analysis 0 [get_pins [expr {$selected_clock eq "clk_hi" ? "u_ch*/clk_lo
 # Scan is off in the functional modes: the scan legs close, hclk passes its test bypass and every scan flop
 # takes its D input. The tester holds its shift clock low meanwhile.
 set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]
+# The scan flops also check SI without a condition on SE, so a held scan_en leaves their chain paths timed.
+# The SI checks are disabled instead, since no flop takes SI in these modes.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFHx*_ASAP7_75t_*]
 
 source [file join $constraints common.sdc]
 
@@ -53,10 +56,12 @@ set_input_delay {*}$outside -max $dfi_delay $dfi_inputs
 set_input_delay {*}$outside -min 0 $dfi_inputs
 set_output_delay {*}$outside -max $dfi_delay $dfi_outputs
 set_output_delay {*}$outside -min 0 $dfi_outputs
-set_input_delay {*}$outside -max $dfi_delay [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max $dfi_delay [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# Scan data moves only in scan_shift, so the scan ports get a clock here and no budget. scan_in reaches only
+# the partitions' chains, whose checks are on scan_clk. scan_out follows the last top flop of its chain,
+# which toggles with functional data, so only the path inside the die is timed.
+set_input_delay {*}$outside 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside 0 [get_ports scan_out[*]]
 
 set outside [at_mean_arrival hclk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
