@@ -11,6 +11,10 @@ module tb_hte_channel;
   localparam real SCAN_HALF = 5.0;
   localparam int CODEWORD_BITS = 72;
 
+  // TIMER SETS
+  // Eight banks, one in each eighth of the timer sets, so that the last set is always used.
+  localparam int BANK_STEP = BANK_TIMERS / 8;
+
   // CLOCKS
   logic clk_hi = 1'b0;
   logic clk_lo = 1'b0;
@@ -691,7 +695,7 @@ module tb_hte_channel;
 
   // SEQUENCE
   int banks_two [] = '{0, 21};
-  int banks_many [] = '{0, 5, 10, 15, 16, 27, 33, 46};
+  int banks_many [];
   logic [31:0] value;
   int edges_before;
 
@@ -701,6 +705,10 @@ module tb_hte_channel;
       repair_to[pc][1] = 0;
     end
     reset_stream();
+    banks_many = new[8];
+    foreach (banks_many[index]) begin
+      banks_many[index] = index * BANK_STEP + index % BANK_STEP;
+    end
 
     // Engine reset, then the channel reset
     #20.0;

@@ -8,6 +8,12 @@ module tb_pc_control;
   localparam int LO [TIMING_PARAMS] = '{12, 27, 12, 39, 3, 15, 1, 2, 2, 3, 3, 5, 4, 14, 128, 224, 7, 128, 18, 3};
   localparam int TIMEOUT = 20000;
 
+  // SID GROUP
+  // The timer sets cover GROUP_SIDS SIDs from SID_BASE, and traffic uses at most the stack's SIDs.
+  localparam int GROUP_SIDS = BANK_TIMERS / BANKS_PER_SID;
+  localparam int TRAFFIC_SIDS = (GROUP_SIDS < SIDS) ? GROUP_SIDS : SIDS;
+  localparam int LAST_SID = TRAFFIC_SIDS - 1;
+
   // CLOCK
   logic clk = 1'b0;
   always #1 clk = ~clk;
@@ -280,8 +286,15 @@ module tb_pc_control;
     last_seq = '1;
   endtask
 
+  // A bank outside the timer sets would alias another bank's entry in these arrays, so it stops the bench.
   function automatic int index_of(input int sid, input int bank);
-    return (sid - int'(sid_base)) * BANKS_PER_SID + bank;
+    int index;
+
+    index = (sid - int'(sid_base)) * BANKS_PER_SID + bank;
+    if (index < 0 || index >= BANK_TIMERS) begin
+      $fatal(1, "SID %0d bank %0d is outside the timer sets at base %0d", sid, bank, sid_base);
+    end
+    return index;
   endfunction
 
   task automatic send_row(input logic [ROW_OP_W-1:0] op, input int sid, input int bank, input int address,
@@ -481,7 +494,7 @@ module tb_pc_control;
     end
     run_cycles(100);
     for (int i = 0; i < 4; i++) begin
-      access(COL_WR, 2, i, 8, i);
+      access(COL_WR, LAST_SID, i, 8, i);
     end
     step_end();
     for (int i = 1; i < 4; i++) begin
@@ -627,7 +640,7 @@ module tb_pc_control;
     tick_period = 20;
     run_cycles(BANK_TIMERS * 20 + 50);
     expect_true(refab_count == refab_before + 1, "REFab at once outside a step");
-    traffic(600, 11, 3, 4);
+    traffic(600, 11, TRAFFIC_SIDS, 4);
     step_end();
     run_cycles(400);
     $display("  %0d REFab, %0d maintenance requests so far", refab_count - refab_before, maint_requests);
@@ -664,7 +677,7 @@ module tb_pc_control;
     tick_period = 30;
     refpb_before = refpb_count;
     for (int i = 0; i < 400 && refpb_count == refpb_before; i++) begin
-      access(i % 3 == 0 ? COL_WR : COL_RD, i % 3, (i * 7) % 16, (i / 48) % 2, i % 32);
+      access(i % 3 == 0 ? COL_WR : COL_RD, i % TRAFFIC_SIDS, (i * 7) % 16, (i / 48) % 2, i % 32);
     end
     for (int i = 0; i < TIMEOUT && refpb_count == refpb_before; i++) @(posedge clk);
     expect_true(refpb_count != refpb_before, "a REFpb before the reset");
@@ -704,31 +717,49 @@ module tb_pc_control;
     end
   endtask
 
-  task automatic phase_sid_error();
+  // Sends a column and a row word to a SID outside the group, which must both be dropped.
+  task automatic send_outside(input int sid);
     int errors_before;
     int issued_before;
 
-    $display("PHASE at %0d: stream words outside the SID group", cycle);
     errors_before = sid_errors;
     issued_before = col_times.size();
-    send_col(COL_RD, 3, 0, 0, 0);
+    send_col(COL_RD, sid, 0, 0, 0);
     run_cycles(3);
-    send_row(ROW_ACT, 3, 1, 0, '0);
+    send_row(ROW_ACT, sid, 1, 0, '0);
     run_cycles(20);
-    expect_true(sid_errors == errors_before + 2, "two sid_error pulses");
+    $display("  SID %0d at base %0d dropped", sid, sid_base);
+    expect_true(sid_errors == errors_before + 2, $sformatf("two sid_error pulses for SID %0d", sid));
     expect_true(col_times.size() == issued_before, "dropped words do not issue");
     expect_true(row_credits == 8 && col_credits == 8, "dropped words return their credits");
     next_seq = '0;
     last_seq = '1;
-    $display("  SID base 1: bank 15 of SID 3 is timer 47");
+  endtask
+
+  task automatic phase_sid_error();
+    int errors_before;
+    int top_sid;
+
+    $display("PHASE at %0d: stream words outside the SID group", cycle);
+    if (GROUP_SIDS < 4) begin
+      send_outside(GROUP_SIDS);
+    end
     sid_base_setting = 2'd1;
     run_cycles(2);
     generator_reset();
-    access(COL_WR, 3, 15, 50, 0);
+    send_outside(0);
+    if (1 + GROUP_SIDS < 4) begin
+      send_outside(1 + GROUP_SIDS);
+    end
+
+    top_sid = (GROUP_SIDS < 3) ? GROUP_SIDS : 3;
+    $display("  SID base 1: bank 15 of SID %0d is timer %0d", top_sid, index_of(top_sid, 15));
+    errors_before = sid_errors;
+    access(COL_WR, top_sid, 15, 50, 0);
     access(COL_RD, 1, 0, 50, 1);
     send_col(COL_RD, 0, 0, 0, 2);
     step_end();
-    expect_true(sid_errors == errors_before + 3, "SID 0 is outside the group at base 1");
+    expect_true(sid_errors == errors_before + 1, "SID 0 is outside the group at base 1");
     sid_base_setting = 2'd0;
     run_cycles(2);
     generator_reset();
@@ -742,7 +773,7 @@ module tb_pc_control;
     postpone_limit_setting = 4'd8;
     tick_period = 65;
     hold_pulses = 1'b1;
-    traffic(2500, 99, 3, 5);
+    traffic(2500, 99, TRAFFIC_SIDS, 5);
     hold_pulses = 1'b0;
     hold_setting = 1'b0;
     step_end();
@@ -808,7 +839,7 @@ module tb_pc_control;
     refresh_enable_setting = 1'b1;
     tick_period = 90;
     hold_pulses = 1'b1;
-    traffic(800, 5, 3, 3);
+    traffic(800, 5, TRAFFIC_SIDS, 3);
     hold_pulses = 1'b0;
     hold_setting = 1'b0;
     step_end();
