@@ -201,7 +201,7 @@ module hte_channel import hte_pkg::*; (
   dfi_row_cmd_t [PCS_HERE-1:0] issue_row;
   logic [PCS_HERE-1:0] issue_col_valid;
   stream_col_t [PCS_HERE-1:0] issue_col;
-  logic [PCS_HERE-1:0] control_idle;
+  logic [PCS_HERE-1:0] control_drained;
   logic [PCS_HERE-1:0] control_busy;
   logic [PCS_HERE-1:0] control_ready;
   logic [PCS_HERE-1:0] wrdata_en_next;
@@ -240,7 +240,7 @@ module hte_channel import hte_pkg::*; (
       .issue_row(issue_row[pc]),
       .issue_col_valid(issue_col_valid[pc]),
       .issue_col(issue_col[pc]),
-      .idle(control_idle[pc]),
+      .drained(control_drained[pc]),
       .busy(control_busy[pc]),
       .ready(control_ready[pc]),
       .sid_error(sid_error[pc])
@@ -330,12 +330,15 @@ module hte_channel import hte_pkg::*; (
   assign cmd_maint_ack = maint_ack;
 
   // STATUS
+  // Every stage that a word, a command or its data passes is looked at in the same cycle, from the
+  // input pins to the DFI registers and the fail records. A stage that only a later cycle would
+  // show leaves a one-cycle gap in drained as the word moves on.
   logic inputs_pending;
   logic issue_pending;
   logic dfi_pending;
   logic datapath_busy;
 
-  assign inputs_pending = cmd_row_valid | cmd_col_valid | (|row_valid_q) | (|col_valid_q);
+  assign inputs_pending = ((cmd_row_valid | cmd_col_valid) & (|cmd_pc_en)) | (|row_valid_q) | (|col_valid_q);
   assign issue_pending = |issue_row_valid | (|issue_col_valid);
   assign dfi_pending = |dfi_row_valid | (|dfi_col_valid) | (|dfi_wrdata_en);
   assign datapath_busy = |write_busy | (|read_busy) | (|fail_valid);
@@ -345,7 +348,7 @@ module hte_channel import hte_pkg::*; (
       drained_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      drained_q <= (&control_idle) & ~inputs_pending & ~issue_pending & ~dfi_pending & ~datapath_busy;
+      drained_q <= (&control_drained) & ~inputs_pending & ~dfi_pending & ~datapath_busy;
       ready_q <= &control_ready;
     end
   end
@@ -354,14 +357,14 @@ module hte_channel import hte_pkg::*; (
   assign sts_ready = ready_q;
 
   // TRUNK RUN ENABLE
-  // The trunk also runs until both PCs report idle, so that bank timers run out in real time and
+  // The trunk also runs until both PCs report drained, so that bank timers run out in real time and
   // the partition can report drained. It keeps running for a few edges after the last sign of
   // work, so that pulses and valids set on the last busy edge are cleared before it stops.
   logic run_request;
   logic [1:0] run_tail;
 
   assign run_request = clk_run | refresh_tick | refresh_tick_q | inputs_pending | config_changing
-                     | (|control_busy) | ~(&control_idle) | ~(&control_ready) | issue_pending
+                     | (|control_busy) | ~(&control_drained) | ~(&control_ready) | issue_pending
                      | dfi_pending | datapath_busy;
 
   always_ff @(posedge clk_free) begin

@@ -25,7 +25,7 @@ module pc_control
   output dfi_row_cmd_t issue_row,
   output logic issue_col_valid,
   output stream_col_t issue_col,
-  output logic idle,
+  output logic drained,
   output logic busy,
   output logic ready,
   output logic sid_error
@@ -376,14 +376,9 @@ module pc_control
   end
 
   // STATUS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      idle <= 1'b0;
-    end else begin
-      idle <= ready && queues_empty && !issue_row_valid && !issue_col_valid && timers_idle && !owed_any
-              && !maint_req && !tick_seen && row_credit_owed == '0;
-    end
-  end
+  // Drained is taken from registers of this cycle, so that a word moving from one stage to the
+  // next is always seen in one of them. Owed refresh does not count.
+  assign drained = ready && queues_empty && !issue_row_valid && !issue_col_valid && timers_idle;
 
   assign busy = !ready || row_entry_valid[0] || col_entry_valid[0] || issue_row_valid || issue_col_valid
                 || owed_any || tick_seen || maint_req || maint_ack || row_credit_owed != '0

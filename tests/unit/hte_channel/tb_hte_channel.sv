@@ -11,6 +11,10 @@ module tb_hte_channel;
   localparam real SCAN_HALF = 5.0;
   localparam int CODEWORD_BITS = 72;
 
+  // DEFAULT TIMING, HIGH AND LOW BIN
+  localparam int HI [TIMING_PARAMS] = '{16, 36, 16, 52, 4, 20, 1, 2, 2, 4, 3, 6, 4, 18, 176, 308, 9, 176, 24, 4};
+  localparam int LO [TIMING_PARAMS] = '{12, 27, 12, 39, 3, 15, 1, 2, 2, 3, 3, 5, 4, 14, 128, 224, 7, 128, 18, 3};
+
   // TIMER SETS
   // Eight banks, one in each eighth of the timer sets, so that the last set is always used.
   localparam int BANK_STEP = BANK_TIMERS / 8;
@@ -327,6 +331,7 @@ module tb_hte_channel;
   access_t reads_due [PCS_HERE][$];
   record_t records_due [PCS_HERE][$];
   stream_col_t columns_sent [PCS_HERE][$];
+  int rows_sent [PCS_HERE];
   logic [PCS_HERE-1:0][LANES-1:0] stuck_mask = '0;
   logic [PCS_HERE-1:0][LANES-1:0] stuck_value = '0;
 
@@ -370,6 +375,10 @@ module tb_hte_channel;
       // Commands of this cycle
       if (dfi_row_valid[pc]) begin
         slot = int'({dfi_row_cmd[pc].sid, dfi_row_cmd[pc].bank});
+        keep_quiet_row(dfi_row_cmd[pc].op);
+        if (rows_sent[pc] > 0 && dfi_row_cmd[pc].op inside {ROW_ACT, ROW_PRE, ROW_PREA}) begin
+          rows_sent[pc]--;
+        end
         case (dfi_row_cmd[pc].op)
           ROW_ACT: begin
             bank_open[pc][slot] = 1'b1;
@@ -389,6 +398,7 @@ module tb_hte_channel;
         stream_col_t word;
         logic [25:0] address;
         slot = int'({dfi_col_cmd[pc].sid, dfi_col_cmd[pc].bank});
+        keep_quiet(dfi_col_cmd[pc].op == COL_RD ? T_RTP : T_WR);
         if (columns_sent[pc].size() == 0) begin
           fail($sformatf("PC%0d column command with no column sent", pc));
         end else begin
@@ -474,6 +484,7 @@ module tb_hte_channel;
     for (int pc = 0; pc < PCS_HERE; pc++) begin
       row_credits[pc] = 8;
       col_credits[pc] = 8;
+      rows_sent[pc] = 0;
     end
   endtask
 
@@ -506,6 +517,7 @@ module tb_hte_channel;
       mask = item.mask;
       for (int pc = 0; pc < PCS_HERE; pc++) begin
         row_credits[pc] -= int'(item.mask[pc]);
+        rows_sent[pc] += int'(item.mask[pc]);
       end
     end
     if (cols_to_send.size() > 0 && credits_for(col_credits, cols_to_send[0].mask) &&
@@ -525,6 +537,65 @@ module tb_hte_channel;
     cmd_pc_en = mask;
   endtask
 
+  // DRAINED
+  // sts_drained in cycle n covers cycle n - 1: no word sent and not yet issued, no write without its
+  // data, no read without its data or record, and every timer of the commands seen at the DFI run
+  // out. It must not come earlier, nor more than DRAIN_SLACK cycles after the last of these, since a
+  // read's data takes five cycles to leave the fail pipeline and a PRE's timer may run two cycles
+  // beyond tRP.
+  localparam int DRAIN_SLACK = 6;
+  int quiet_until = 0;
+  bit work_before = 1'b0;
+  int drained_cycles = 0;
+
+  function automatic int timing_now(input int p);
+    return clk_sel_ack ? LO[p] : HI[p];
+  endfunction
+
+  task automatic keep_quiet(input int p);
+    if (cycle + timing_now(p) > quiet_until) begin
+      quiet_until = cycle + timing_now(p);
+    end
+  endtask
+
+  task automatic keep_quiet_row(input logic [ROW_OP_W-1:0] op);
+    case (op)
+      ROW_ACT: begin
+        keep_quiet(T_RC);
+        keep_quiet(T_RAS);
+        keep_quiet(T_RCD);
+        keep_quiet(T_FAW);
+      end
+      ROW_PRE, ROW_PREA: keep_quiet(T_RP);
+      ROW_REFPB: keep_quiet(T_RFC_PB);
+      ROW_RFMPB: keep_quiet(T_RFM);
+      ROW_REFAB: keep_quiet(T_RFC_AB);
+      default: ;
+    endcase
+  endtask
+
+  function automatic bit work_left();
+    for (int pc = 0; pc < PCS_HERE; pc++) begin
+      if (rows_sent[pc] > 0 || columns_sent[pc].size() > 0 || writes_due[pc].size() > 0 ||
+          reads_due[pc].size() > 0 || records_due[pc].size() > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_drained();
+    if (sts_drained === 1'b1) begin
+      drained_cycles++;
+      if (work_before) fail("sts_drained with a command or its data in flight");
+      if (cycle < quiet_until) fail($sformatf("sts_drained %0d cycles before the last timer ran out", quiet_until - cycle));
+      if (sts_ready !== 1'b1) fail("sts_drained before sts_ready");
+    end else if (phy_enable && rst_n && sts_ready === 1'b1 && !work_before && cycle > quiet_until + DRAIN_SLACK) begin
+      fail($sformatf("sts_drained still low %0d cycles after the last work ended", cycle - quiet_until));
+      quiet_until = cycle;
+    end
+  endtask
+
   // BENCH CYCLE
   // Every sample and every drive happens just after an edge of the partition's free clock. The PHY and
   // the stream driver run in this one process, and the sequence below only waits for its event.
@@ -533,10 +604,15 @@ module tb_hte_channel;
   always @(posedge dut.clk_free) begin
     #0.1;
     cycle++;
+    check_drained();
     if (phy_enable) begin
       phy_cycle();
     end
     stream_cycle();
+    work_before = work_left();
+    if (work_before && cycle > quiet_until) begin
+      quiet_until = cycle;
+    end
     -> cycle_done;
   end
 
@@ -695,6 +771,7 @@ module tb_hte_channel;
 
   // SEQUENCE
   int banks_two [] = '{0, 21};
+  int banks_one [] = '{BANK_TIMERS - 1};
   int banks_many [];
   logic [31:0] value;
   int edges_before;
@@ -758,6 +835,10 @@ module tb_hte_channel;
     pass(COL_WR, banks_two, 100, 16, 0, 2'b11);
     pass(COL_RD, banks_two, 100, 16, 0, 2'b11);
     pass(COL_RD, banks_two, 100, 16, 3, 2'b11);
+
+    // Each word of a single bank arrives alone at a drained partition
+    pass(COL_WR, banks_one, 500, 1, 0, 2'b11);
+    pass(COL_RD, banks_one, 500, 1, 0, 2'b11);
 
     // Phase 2: shortest write latency, longest read latency, back-to-back reads over many banks
     set_latencies(1'b0, 2, RL_MAX);
@@ -882,6 +963,9 @@ module tb_hte_channel;
     end
     if (writes_checked == 0 || records_checked == 0) begin
       fail("the bench checked no write or no fail record");
+    end
+    if (drained_cycles == 0) begin
+      fail("sts_drained was never seen high");
     end
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);

@@ -14,6 +14,7 @@ module pc_rule_checker
   input  logic refresh_tick,
   input  logic fail_hold,
   input  logic ready,
+  input  logic drained,
   input  logic row_valid,
   input  stream_row_t row,
   input  logic col_valid,
@@ -337,9 +338,60 @@ module pc_rule_checker
     end
   endtask
 
+  // DRAINED
+  // Drained claims that no word taken earlier is still queued and that every bank timer and the
+  // tFAW window have run out. Each command extends the quiet time by its own distances, taken from
+  // the timing set of its cycle.
+  longint quiet_until = 0;
+  string quiet_cause = "";
+
+  task automatic keep_quiet(input int p, input string what);
+    if (now + longint'(param(p)) > quiet_until) begin
+      quiet_until = now + longint'(param(p));
+      quiet_cause = what;
+    end
+  endtask
+
+  task automatic extend_quiet(input logic row_valid_now, input dfi_row_cmd_t row_command_now,
+                              input logic col_valid_now, input stream_col_t col_command_now);
+    if (row_valid_now) begin
+      case (row_command_now.op)
+        ROW_ACT: begin
+          keep_quiet(T_RC, "ACT (tRC)");
+          keep_quiet(T_RAS, "ACT (tRAS)");
+          keep_quiet(T_RCD, "ACT (tRCD)");
+          keep_quiet(T_FAW, "ACT (tFAW)");
+        end
+        ROW_PRE, ROW_PREA: keep_quiet(T_RP, "PRE");
+        ROW_REFPB: keep_quiet(T_RFC_PB, "REFpb");
+        ROW_RFMPB: keep_quiet(T_RFM, "RFMpb");
+        ROW_REFAB: keep_quiet(T_RFC_AB, "REFab");
+        default: ;
+      endcase
+    end
+    if (col_valid_now) begin
+      keep_quiet(col_command_now.op == COL_RD ? T_RTP : T_WR, col_command_now.op == COL_RD ? "RD (tRTP)" : "WR (tWR)");
+    end
+  endtask
+
+  task automatic check_drained();
+    if (!ready) fail("drained during recovery");
+    foreach (rows_waiting[i]) begin
+      if (rows_waiting[i].taken < now) fail("drained with a row word queued");
+    end
+    foreach (cols_waiting[i]) begin
+      if (cols_waiting[i].taken < now) fail("drained with a column word queued");
+    end
+    if (now < quiet_until) begin
+      fail($sformatf("drained %0d cycles before the timer of %s ran out", quiet_until - now, quiet_cause));
+    end
+  endtask
+
   // EACH CYCLE
   always @(posedge clk) begin
     now++;
+    if (!rst && drained) check_drained();
+    extend_quiet(issue_row_valid, issue_row, issue_col_valid, issue_col);
     if (rst) begin
       rows_waiting.delete();
       cols_waiting.delete();

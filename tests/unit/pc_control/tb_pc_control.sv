@@ -41,7 +41,7 @@ module tb_pc_control;
   dfi_row_cmd_t issue_row;
   logic issue_col_valid;
   stream_col_t issue_col;
-  logic idle;
+  logic drained;
   logic busy;
   logic ready;
   logic sid_error;
@@ -94,7 +94,7 @@ module tb_pc_control;
     .issue_row(issue_row),
     .issue_col_valid(issue_col_valid),
     .issue_col(issue_col),
-    .idle(idle),
+    .drained(drained),
     .busy(busy),
     .ready(ready),
     .sid_error(sid_error)
@@ -113,6 +113,7 @@ module tb_pc_control;
     .refresh_tick(refresh_tick),
     .fail_hold(fail_hold),
     .ready(ready),
+    .drained(drained),
     .row_valid(row_valid),
     .row(row),
     .col_valid(col_valid),
@@ -261,7 +262,7 @@ module tb_pc_control;
     end
     if (sid_error) sid_errors++;
     if (!rst && cycle > 2) begin
-      expect_true(!$isunknown({issue_row_valid, issue_col_valid, row_credit, col_credit, maint_req, maint_ack, idle,
+      expect_true(!$isunknown({issue_row_valid, issue_col_valid, row_credit, col_credit, maint_req, maint_ack, drained,
                                busy, ready, sid_error}), "control output unknown");
       if (issue_row_valid) expect_true(!$isunknown(issue_row), "row command unknown");
       if (issue_col_valid) expect_true(!$isunknown(issue_col), "column command unknown");
@@ -878,7 +879,7 @@ module tb_pc_control;
     phase_tight_timing();
 
     run_cycles(600);
-    expect_true(idle, "idle after the last step");
+    expect_true(drained, "drained after the last step");
     expect_true(!busy, "not busy after the last step");
     expect_true(row_credits == 8 && col_credits == 8, "every credit returned");
     $display("COMMANDS ACT %0d PRE %0d PREA %0d REFpb %0d REFab %0d RFMpb %0d RD %0d WR %0d", rules.count_act,
