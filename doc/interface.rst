@@ -251,7 +251,10 @@ address          name          kind fields
 STATUS bits: [0] step active, [1] step done (cleared by the next start), [2]
 stopped on fail, [3] flush or clear running, [4] bitmap busy (step, flush or
 clear), [5] channel domain in reset, [6] all partitions ready, [7] bin switch
-running, [8] current bin, [9] last request refused.
+running, [8] current bin, [9] last request refused. STATUS[9] gives the outcome
+of the last start, clear or BIN write: an accepted one clears it and a refused
+one sets it. STATUS[7] stays set until the partitions' drained has fallen
+again after the switch. An ERROR response returns zero read data.
 
 A range n holds, at 0x0100 + 16 * n: word 0 ``[1:0] sid_first, [3:2]
 sid_last, [5:4] bg_first, [7:6] bg_last, [9:8] ba_first, [11:10] ba_last``;
@@ -324,7 +327,13 @@ channel domain is out of reset and every partition is ready. Otherwise the
 request is refused: STATUS[9] and IRQ[3] are set and nothing else changes.
 The step ends when END has been met and every column issued, every partition
 and the top have drained and every merge buffer has been flushed to its SRAM.
-STATUS[1] and IRQ[0] are then set.
+STATUS[1] and IRQ[0] are then set. Refresh ticks that fall due while the
+partitions drain at the end of a step are counted and sent afterwards, one
+every 8 cycles. A step whose read data never returns (a lost read strobe)
+never drains and stays active until ``rst_n``; the AHB port stays usable,
+since bitmap accesses are answered with ERROR. The ``hclk`` side's copy of
+CONFIG[0] is frozen while a step is active, so a CONFIG write for the next
+step does not move the running-program check.
 
 CTRL[2] stops a running step at the next address: the generator issues no
 further column command, closes the rows, and the step ends as after END.
