@@ -2,7 +2,7 @@
 package hte_pkg;
 
   // SIZING
-  localparam int BANK_TIMERS = 48;          // bank timer sets per pseudo-channel, 32 to 64
+  localparam int BANK_TIMERS = 32;          // bank timer sets per pseudo-channel, 32 to 64
   localparam int CHANNELS = 8;
   localparam int PCS_PER_CHANNEL = 2;
   localparam int PCS = CHANNELS * PCS_PER_CHANNEL;
