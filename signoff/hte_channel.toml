@@ -53,8 +53,7 @@ modes = ["func_lo"]
 input_ns = [0.0, 0.54]
 output_ns = [0.0, 0.54]
 
-# Inner-edge ports leave 40% of the period to the top's hub registers and wires. The scan ports on the same
-# edge move data only in scan_shift and have no budget in the functional modes.
+# Inner-edge ports leave 40% of the period to the top's hub registers and wires.
 [[timing.port]]
 name = "cfg_*"
 modes = ["func_hi"]
@@ -126,6 +125,18 @@ name = "clk_run"
 modes = ["func_lo"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Scan data moves only in scan_shift. In the functional modes the scan ports leave the top nothing. They keep
+# 1 ps, since a budget of 0 counted from the mean arrival is refused.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_hi", "func_lo"]
+input_ns = [0.0, 0.001]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func_hi", "func_lo"]
+output_ns = [0.0, 0.001]
 
 # CROSSINGS
 [[crossing]]

@@ -50,8 +50,19 @@ name = "irq"
 modes = ["func_hi", "func_lo"]
 output_ns = [0.0, 1.25]
 
-# Every data port leaves 40% of the shift period to the tester in scan_shift. The scan ports move data only
-# there and have no budget in the functional modes.
+# Scan data moves only in scan_shift. In the functional modes the scan ports leave the outside nothing. They
+# keep 1 ps, since a budget of 0 counted from the mean arrival is refused.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_hi", "func_lo"]
+input_ns = [0.0, 0.001]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func_hi", "func_lo"]
+output_ns = [0.0, 0.001]
+
+# Every data port leaves 40% of the shift period to the tester in scan_shift.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]

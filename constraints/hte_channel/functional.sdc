@@ -47,8 +47,11 @@ set_input_delay {*}$outside -min 0 $edge_inputs
 set_output_delay {*}$outside -max $edge_delay $edge_outputs
 set_output_delay {*}$outside -min 0 $edge_outputs
 
-# Scan data moves only in scan_shift, so the scan ports get a clock here and no budget. scan_in reaches
-# only SI pins. scan_out follows the last flop of its chain, and its arc in the views carries the chain on
-# into the top's flops.
-set_input_delay {*}$outside 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside 0 [get_ports scan_out[*]]
+# Scan data moves only in scan_shift, so the scan ports leave the top nothing here. They keep a delay of 1 ps
+# for a clock, since sign-off refuses a budget of 0 counted from the mean arrival. scan_in reaches only SI
+# pins. scan_out follows the last flop of its chain, and its arc in the views carries the chain on into the
+# top's flops.
+set_input_delay {*}$outside -max 1 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 1 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

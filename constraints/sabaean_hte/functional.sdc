@@ -57,11 +57,14 @@ set_input_delay {*}$outside -min 0 $dfi_inputs
 set_output_delay {*}$outside -max $dfi_delay $dfi_outputs
 set_output_delay {*}$outside -min 0 $dfi_outputs
 
-# Scan data moves only in scan_shift, so the scan ports get a clock here and no budget. scan_in reaches only
-# the partitions' chains, whose checks are on scan_clk. scan_out follows the last top flop of its chain,
-# which toggles with functional data, so only the path inside the die is timed.
-set_input_delay {*}$outside 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside 0 [get_ports scan_out[*]]
+# Scan data moves only in scan_shift, so the scan ports leave the tester nothing here. They keep a delay
+# of 1 ps for a clock, since sign-off refuses a budget of 0 counted from the mean arrival. scan_in reaches
+# only the partitions' chains, whose checks are on scan_clk. scan_out follows the last top flop of its
+# chain, which toggles with functional data, so the path inside the die is timed.
+set_input_delay {*}$outside -max 1 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 1 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 set outside [at_mean_arrival hclk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
