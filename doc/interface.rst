@@ -170,7 +170,7 @@ A stream word is taken by PC j when its valid and ``cmd_pc_en[j]`` are both
 1. Each PC has an eight-entry row queue and an eight-entry column queue, so
 the generator starts with eight credits of each kind per PC.
 
-Drained is 1 when, for both PCs, both queues are empty, no RD waits for its
+Drained shows the state of the previous cycle. It is 1 when, for both PCs, both queues are empty, no RD waits for its
 data, all write data has left, every bank timer and the tFAW window have run
 out, the fail pipeline is empty and the recovery after ``rst_n`` has ended
 (``sts_ready``). Owed refresh does not count. The bin switch waits for
@@ -191,7 +191,7 @@ index        name         fields
 0x20 - 0x33  TIMING_LO    the same for the clk_lo bin
 0x40         REFRESH      [0] enable (reset 0), [1] all-bank mode, [5:2] postpone limit P (1 to 8, reset 8)
 0x41         RFM          [10:0] threshold RAAIMT (reset 1024)
-0x42         SID_BASE     [1:0] first SID of the timer sets when BANK_TIMERS < 48 (reset 0)
+0x42         SID_BASE     [1:0] first SID of the timer sets (reset 0), applied at every BANK_TIMERS
 0x48, 0x49   REPAIR_PC<j> [5:0] lane of entry 0, [6] enable 0, [13:8] lane of entry 1, [14] enable 1
 0x50         STATUS       read only: [0] drained, [1] ready, [2] error, [3] clk_sel_ack
 0x51         ERRORS       [0] stream word outside the SID group (write 1 to clear)

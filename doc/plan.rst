@@ -439,6 +439,8 @@ design                             instances      registers    source
 partition, ``BANK_TIMERS`` = 48    62,007         16,117       synthesis for area
 partition, ``BANK_TIMERS`` = 48    63,471         17,250       flow settings, func_hi SDC
 partition, ``BANK_TIMERS`` = 32    51,348         14,297       synthesis for area
+partition, ``BANK_TIMERS`` = 48    64,580         17,246       flow settings, after the drained fix
+partition, ``BANK_TIMERS`` = 32    54,689         15,426       flow settings, after the drained fix
 top, own logic                     141,796        44,622       flow settings, partitions as blocks
 top, one PC's bitmap capture       about 7,500    2,359        per merge buffer
 top, generator                     about 13,500                row planner 8,800 of it
