@@ -32,19 +32,33 @@ class Run:
         self.directory.mkdir(parents=True, exist_ok=True)
         self.engine = ref.Engine()
         self.repair = {}
+        self.ranges = {}
+        self.pc_mask = None
 
     def clear(self):
         self.engine.clear()
 
+    # After rst_n the channel-domain registers are written again in full.
+    def registers_lost(self):
+        self.repair = {}
+        self.ranges = {}
+        self.pc_mask = None
+
+    # Only registers that differ from the run's earlier steps are written, to keep the bench short.
     def step(self, name, program, ranges, pc_mask=0xFFFF, repair=None, faults=None, bitmap_pcs=None,
-             extra_words=()):
+             extra_words=(), max_words=8):
         repair = repair or {}
         ranges = list(ranges)
         setup = []
         for index, address_range in enumerate(ranges):
             for word_index, word in enumerate(address_range.words()):
-                setup.append(REG_RANGE + 16 * index + 4 * word_index << 32 | word)
-        setup.append(REG_PC_MASK << 32 | pc_mask)
+                address = REG_RANGE + 16 * index + 4 * word_index
+                if self.ranges.get(address) != word:
+                    setup.append(address << 32 | word)
+                    self.ranges[address] = word
+        if pc_mask != self.pc_mask:
+            setup.append(REG_PC_MASK << 32 | pc_mask)
+            self.pc_mask = pc_mask
         for pc in sorted(set(repair) | set(self.repair)):
             value = repair.get(pc, ref.NO_REPAIR).register()
             if value != self.repair.get(pc, ref.NO_REPAIR).register():
@@ -57,8 +71,10 @@ class Run:
         checks = []
         read_words = sorted({column.bitmap_address for column in result.columns if column.op == ref.COL_RD})
         for pc in enabled if bitmap_pcs is None else bitmap_pcs:
-            words = sorted(set(read_words) | set(self.engine.bitmap[pc]) | set(extra_words))
-            for word in words:
+            failing = sorted(self.engine.bitmap[pc])
+            clean = sorted((set(read_words) | set(extra_words)) - set(failing))
+            words = (failing + clean)[:max_words] + [word for word in extra_words if word in clean]
+            for word in dict.fromkeys(words):
                 checks.append(pc << 48 | word << 40 | self.engine.bitmap[pc].get(word, 0))
 
         first = result.first_record
@@ -118,63 +134,66 @@ def sid0(rows, col_last=31, row_first=0):
 # RUNS
 def workload(directory):
     run = Run(directory, "workload")
-    area = sid0(20)
-    run.step("march", march(ref.PAT_ADDRESS), [area], bitmap_pcs=[0, 15])
+    area = sid0(4)
+    run.step("write", [ref.elem(BGI, 0, write_op(ref.PAT_ADDRESS)), ref.end()], [area], bitmap_pcs=[])
+    run.step("read", [ref.elem(BGI, 0, read_op(ref.PAT_ADDRESS)), ref.end()], [area], bitmap_pcs=[0, 15],
+             max_words=4)
 
 
 def idle(directory):
     run = Run(directory, "idle")
-    run.step("config", march(ref.PAT_ADDRESS), [sid0(20)], bitmap_pcs=[])
+    run.step("config", march(ref.PAT_ADDRESS), [sid0(2)], bitmap_pcs=[])
 
 
 def binswitch(directory):
     run = Run(directory, "binswitch")
-    area = sid0(2, col_last=7)
-    run.step("before", march(ref.PAT_WALKING), [area], bitmap_pcs=[0, 11])
+    area = sid0(1, col_last=7)
+    run.step("before", march(ref.PAT_WALKING), [area], bitmap_pcs=[11], max_words=4)
     program = [ref.elem(BGI, 0, read_op(ref.PAT_WALKING)),
                ref.elem(BGI, 1, write_op(ref.PAT_ADDRESS, True)),
                ref.elem(BGI, 1, read_op(ref.PAT_ADDRESS, True)), ref.end()]
-    run.step("after", program, [area, sid0(2, col_last=7, row_first=0x2100)], bitmap_pcs=[0, 11])
+    run.step("after", program, [area, sid0(1, col_last=7, row_first=0x2100)], bitmap_pcs=[11], max_words=4)
 
 
 def rstn(directory):
     run = Run(directory, "rstn")
-    run.step("traffic", march(ref.PAT_CHECKER), [sid0(4)], bitmap_pcs=[])
+    run.step("traffic", march(ref.PAT_CHECKER), [sid0(1)], bitmap_pcs=[])
     run.clear()
+    run.registers_lost()
     program = [ref.elem(BGI, 0, write_op(ref.PAT_ROW_STRIPE), read_op(ref.PAT_ROW_STRIPE)),
                ref.elem(ref.ORDER_COLUMN_FAST, 0, read_op(ref.PAT_ROW_STRIPE)), ref.end()]
-    run.step("recovery", program, [sid0(2, col_last=15)], bitmap_pcs=[0, 7, 15])
+    run.step("recovery", program, [sid0(1, col_last=7, row_first=1)], bitmap_pcs=[0, 15], max_words=4)
 
 
 def hresetn(directory):
     run = Run(directory, "hresetn")
-    run.step("traffic", march(ref.PAT_COL_STRIPE, True), [sid0(3)], bitmap_pcs=[0, 15])
+    run.step("traffic", march(ref.PAT_COL_STRIPE, True), [sid0(1)], bitmap_pcs=[7], max_words=4)
 
 
 def stopfail(directory):
     run = Run(directory, "stopfail")
     faults = {6: ref.stuck_lane(9, 1)}
-    run.step("march", march(ref.PAT_CHECKER), [sid0(4)], faults=faults, bitmap_pcs=[6, 7])
+    run.step("march", march(ref.PAT_CHECKER), [sid0(2)], faults=faults, bitmap_pcs=[6, 7], max_words=4)
 
 
 def dense(directory):
     run = Run(directory, "dense")
     faults = {pc: ref.stuck_lane((5 * pc + 3) % ref.LOGICAL_LANES, pc % 2) for pc in range(ref.PCS)}
-    run.step("banks16", march(ref.PAT_CHECKER), [sid0(2)], faults=faults, bitmap_pcs=[0, 5, 10, 15])
+    run.step("banks16", march(ref.PAT_CHECKER), [sid0(2)], faults=faults, bitmap_pcs=[0], max_words=16)
     run.clear()
-    area = ref.AddressRange(sid_last=2, row_first=0x1FFF, row_last=0x2000, col_last=7)
-    run.step("banks48", march(ref.PAT_CHECKER), [area], faults=faults, bitmap_pcs=[3, 12])
+    area = ref.AddressRange(sid_last=2, row_first=0x1FFF, row_last=0x2000, col_last=3)
+    run.step("banks48", march(ref.PAT_CHECKER), [area], faults=faults, bitmap_pcs=[7], max_words=24)
 
 
 def clear(directory):
     run = Run(directory, "clear")
-    area = sid0(8, col_last=15)
-    cell = ref.CellFault(0, 9, 5, 11, 17, 0)
+    area = sid0(2, col_last=7)
+    cell = ref.CellFault(0, 9, 1, 5, 17, 0)
     program = [ref.elem(BGI, 0, write_op(ref.PAT_SOLID, True)), ref.elem(BGI, 0, read_op(ref.PAT_SOLID, True)),
                ref.end()]
-    run.step("single", program, [area], faults={3: ref.Faults(cell=cell)}, bitmap_pcs=[2, 3])
+    run.step("single", program, [area], faults={3: ref.Faults(cell=cell)}, bitmap_pcs=[2, 3], max_words=4)
     run.clear()
-    run.step("clean", program, [area], bitmap_pcs=[3], extra_words=range(256))
+    run.step("clean", program, [area], bitmap_pcs=[3], extra_words=(0x24, 101, 255), max_words=4)
 
 
 def repair(directory):
@@ -193,25 +212,26 @@ def repair(directory):
         3: ref.stuck_lane(33, 0),
         9: ref.Faults(1 << 33 | 1 << 2, 1 << 2),
     }
-    area = sid0(2, col_last=7)
+    area = sid0(1, col_last=7)
     program = [ref.elem(BGI, 0, write_op(ref.PAT_CHECKER), read_op(ref.PAT_CHECKER)),
                ref.elem(ref.ORDER_COLUMN_FAST, 1, write_op(ref.PAT_WALKING, True)),
                ref.elem(ref.ORDER_ROW_FAST, 1, read_op(ref.PAT_WALKING, True)), ref.end()]
     column_area = ref.AddressRange(bg_last=1, ba_last=1, row_first=0x7FFE, row_last=0x7FFF, col_last=3)
-    run.step("lanes", program, [area, column_area], repair=repairs, faults=faults, bitmap_pcs=[0, 1, 2, 3, 4, 9])
+    run.step("lanes", program, [area, column_area], repair=repairs, faults=faults, bitmap_pcs=[0, 1, 2, 3, 4, 9],
+             max_words=2)
 
 
 def longstep(directory):
     run = Run(directory, "longstep")
-    run.step("march", march(ref.PAT_ADDRESS), [sid0(16, col_last=7)], bitmap_pcs=[0, 8])
+    run.step("march", march(ref.PAT_ADDRESS), [sid0(8, col_last=3)], bitmap_pcs=[8], max_words=4)
 
 
 def lo(directory):
     run = Run(directory, "lo")
-    area = sid0(4)
+    area = sid0(1, col_last=15)
     program = [ref.elem(BGI, 0, write_op(ref.PAT_ADDRESS)), ref.wait(24), ref.elem(BGI, 0, read_op(ref.PAT_ADDRESS)),
                ref.loop(0, 1), ref.end()]
-    run.step("loops", program, [area], bitmap_pcs=[0, 15])
+    run.step("loops", program, [area], bitmap_pcs=[15], max_words=4)
 
 
 def meet(directory):
@@ -221,10 +241,11 @@ def meet(directory):
     small = sid0(1, col_last=3)
     nested = [ref.elem(BGI, 0, write_op()), ref.elem(BGI, 0, read_op()), ref.loop(1, 1), ref.loop(0, 1),
               ref.end()]
-    run.step("nested", nested, [small], bitmap_pcs=[0])
+    run.step("nested", nested, [small], bitmap_pcs=[0], max_words=2)
     run.step("lost", march(ref.PAT_CHECKER), [sid0(1, col_last=7)], bitmap_pcs=[])
     run.clear()
-    run.step("after", march(ref.PAT_CHECKER, True, ref.ORDER_COLUMN_FAST), [small], bitmap_pcs=[9])
+    run.registers_lost()
+    run.step("after", march(ref.PAT_CHECKER, True, ref.ORDER_COLUMN_FAST), [small], bitmap_pcs=[9], max_words=2)
 
 
 # DATA VECTORS

@@ -97,7 +97,7 @@ module hte_stack_model #(
 
   // CLOCK OF THE ACTIVE BIN
   // The DFI outputs leave registers on the selected clock, so the clock whose rising edge coincides
-  // with a change of a valid output is the active one; the two clocks never share an edge time.
+  // with a change of a valid output is the active one.
   real hi_edge_ps;
   real lo_edge_ps;
   logic sample_clock;
@@ -107,7 +107,9 @@ module hte_stack_model #(
 
   always @(row_valid or col_valid or wrdata_en) begin
     if (checking) begin
-      if ($realtime == hi_edge_ps) begin
+      if ($realtime == hi_edge_ps && $realtime == lo_edge_ps) begin
+        // Both clocks rose together, so the change names neither.
+      end else if ($realtime == hi_edge_ps) begin
         bin_seen(1'b0);
       end else if ($realtime == lo_edge_ps) begin
         bin_seen(1'b1);
@@ -124,9 +126,12 @@ module hte_stack_model #(
     return (sid < 0) ? "" : $sformatf(", sid %0d bank %0d", sid, bank);
   endfunction
 
+  // Only the first violations are printed; the count goes on.
+  localparam int PRINTED_VIOLATIONS = 12;
+
   task automatic report(string rule, int sid, int bank);
     violations++;
-    $display("BENCH FAIL stack pc %0d cycle %0d (%0.1f ns, bin %0d): %s%s", PC, cycle, $realtime / 1000.0,
+    if (violations <= PRINTED_VIOLATIONS) $display("BENCH FAIL stack pc %0d cycle %0d (%0.1f ns, bin %0d): %s%s", PC, cycle, $realtime / 1000.0,
              active_bin, rule, bank_name(sid, bank));
   endtask
 
