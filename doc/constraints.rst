@@ -55,6 +55,12 @@ keeps them in through the mode. ``test_mode``, ``scan_en`` and ``scan_clk``
 are held low, which closes the scan leg and passes ``hclk`` through its test
 bypass.
 
+With ``scan_en`` low every scan flop takes D. The ASAP7 scan flop checks SI
+against its clock without a condition on SE, so the held enable alone leaves
+every chain link timed at the functional period, from the scan ports to the
+far partitions too. In the functional modes the CLK to SI arcs of the scan
+flops are therefore disabled, and chain timing is left to ``scan_shift``.
+
 The partitions are hardened blocks at the top, and their Liberty views carry
 arcs to all three clock pins. The top holds the pin of the unselected PLL clock
 at every partition low. This is the steady state of the mode, because the bin
@@ -79,9 +85,9 @@ ports                             ``func_hi``  ``func_lo``  ``scan_shift``
 ================================= ============ ============ =====================
 top, DFI                          360          500          4000 on scan_clk
 top, AHB-Lite and ``irq``         1250 (hclk)  1250 (hclk)  4000 on scan_clk
-top, ``scan_in`` and ``scan_out`` 360          500          4000 on scan_clk
 partition, DFI                    400          540          4000 on scan_clk
-partition, inner edge and scan    360          500          4000 on scan_clk
+partition, inner edge             360          500          4000 on scan_clk
+scan ports, both levels           1            1            4000 on scan_clk
 ================================= ============ ============ =====================
 
 The top's DFI and AHB-Lite figures are the specification's.
@@ -110,8 +116,23 @@ covers:
 That sums to about 270 ps against 360 at clk_hi, and the partition keeps
 909 - 27 - 360 = 522 ps inside. At clk_lo the top gets 500 ps and the
 partition 712 ps. The same budgets bound the partition's outputs, where the
-top's share is the wire and the hub register's setup. The scan ports sit on
-the same edge and get the same figures.
+top's share is the wire and the hub register's setup.
+
+**Scan ports in the functional modes.** Scan data moves only in
+``scan_shift``, so the scan ports leave the outside nothing in ``func_hi``
+and ``func_lo``. They still need a delay on the selected clock, because
+sign-off counts an input without one as unconstrained wherever the timer
+reaches a register check from it, disabled or not, and an output without one
+wherever it is driven. Sign-off also holds every port delay to a budget of
+the configuration and refuses a budget of 0 counted from the mean arrival, so
+the scan ports get 1 ps at both levels. With the SI checks disabled,
+``scan_in`` times nothing. ``scan_out`` follows the last flop of its chain,
+which toggles with functional data, so the path inside the die is timed
+against the period. At the partition this path also keeps the
+clock-to-output arc of ``scan_out`` in the views, through which the top's
+chain continues. A false path to the top's ``scan_out`` would match no path
+in the synthesized netlist, where the ports are tied low until the chains are
+stitched, and the early sign-off run on that netlist would fail.
 
 **Shift.** The tester and the neighbouring chain segments get 40% of the
 10 ns shift period at every data port of both levels.
@@ -138,6 +159,7 @@ exception                                    level          reason
 ============================================ ============== ==========================================
 legs of the other PLL clock held at 0        both           the interlock keeps them closed in the mode
 ``test_mode``, ``scan_en`` at 0 or 1         both           scan off in function, shift in ``scan_shift``
+scan flops' CLK to SI arcs disabled          both, function no flop takes SI while ``scan_en`` is low
 ``scan_clk`` at 0 in function                both           the tester holds it, and the scan leg is closed
 ``hclk`` at 0 in ``scan_shift``              top            nothing past the test bypass uses it
 unselected PLL clock pins of the partitions  top            that clock's root gate is closed in the mode
@@ -166,6 +188,36 @@ so the view is merged from three sessions per corner:
 legs closed in their place, because the timer passes no rising edge through a
 clock gate whose enable is held at 1. The engine's own views for the chip are
 written the same way from the top's files.
+
+Since the functional views have no SI checks, a partition's ``scan_in`` pins
+carry checks against ``scan_clk`` alone, while most other inputs carry checks
+against all three clocks.
+
+Unconstrained endpoints at placement
+------------------------------------
+
+The flow stops after global placement when the timer finds an unconstrained
+endpoint in the flow's mode (``func_hi``). The timer also counts every data
+pin that has a check against a clock held constant. At the top each partition
+input carries checks against ``clk_lo`` and ``scan_clk``, whose pins the mode
+holds, so the check sets those checks aside for a pin of a hardened block when
+both hold:
+
+- the block still runs on a clock that the mode does not hold;
+- each of the pin's checks against such a running clock is timed, which
+  means that a path to the pin ends at the check or at a delay bound, or
+  arrives from a clock and is cut by an exception.
+
+A pin whose checks are all against held clocks is left out too (the
+partitions' ``scan_in`` in the functional modes). Every other endpoint that
+the timer lists stops the flow, among them the top's own registers and ports.
+
+In every run the check is then shown three faults, each made in the session's
+constraints and undone after it. Each must be reported:
+
+- a register of the level with its clock pin held;
+- at the top, a partition with every clock pin held;
+- at the top, a partition input whose driving cell has its arcs disabled.
 
 Targets checked by the project
 ------------------------------
