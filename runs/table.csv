@@ -9,3 +9,4 @@ r07_top_west_region,sabaean_hte,placement,-1.667,-2799.044,not timed,0.097,not r
 r08_partition_outline,hte_channel,placement,-0.005,-0.009,not timed,0.099,not routed,11710 um2 cells in 249.70 x 81.54 um
 r09_top_outline,sabaean_hte,placement,-1.312,-754.513,not timed,0.096,not routed,die 1073.1 x 238.1 um (4.51:1)
 r10_top_hub_regions,sabaean_hte,placement,-2.622,-1570.218,not timed,0.098,not routed,die 1073.1 x 238.1 um with one region per column hub
+r11_top_placement_gate,sabaean_hte,placement,-0.819,-228.898,not timed,0.097,not routed,die 1024.7 x 226.8 um (4.52:1) with 32 bank timers
