@@ -13,6 +13,7 @@ SUMMARY_FIELDS = ("columns", "program_words", "setup_writes", "bitmap_checks", "
 REG_PC_MASK = 0x0018
 REG_RANGE = 0x0100
 REG_CHANNEL = 0x2000
+CFG_SID_BASE = 0x42
 CFG_REPAIR_PC0 = 0x48
 
 
@@ -20,6 +21,10 @@ def write_hex(path, width, values):
     digits = (width + 3) // 4
     lines = [HEADER] + [f"{value:0{digits}x}" for value in values]
     path.write_text("\n".join(lines) + "\n")
+
+
+def sid_base_address(channel):
+    return REG_CHANNEL + 0x400 * channel + 4 * CFG_SID_BASE
 
 
 def repair_register_address(pc):
@@ -46,10 +51,10 @@ class Run:
 
     # Only registers that differ from the run's earlier steps are written, to keep the bench short.
     def step(self, name, program, ranges, pc_mask=0xFFFF, repair=None, faults=None, bitmap_pcs=None,
-             extra_words=(), max_words=8):
+             extra_words=(), max_words=8, registers=()):
         repair = repair or {}
         ranges = list(ranges)
-        setup = []
+        setup = [address << 32 | value for address, value in registers]
         for index, address_range in enumerate(ranges):
             for word_index, word in enumerate(address_range.words()):
                 address = REG_RANGE + 16 * index + 4 * word_index
@@ -72,6 +77,7 @@ class Run:
         read_words = sorted({column.bitmap_address for column in result.columns if column.op == ref.COL_RD})
         for pc in enabled if bitmap_pcs is None else bitmap_pcs:
             failing = sorted(self.engine.bitmap[pc])
+            failing = failing[::max(1, len(failing) // max_words)]
             clean = sorted((set(read_words) | set(extra_words)) - set(failing))
             words = (failing + clean)[:max_words] + [word for word in extra_words if word in clean]
             for word in dict.fromkeys(words):
@@ -173,7 +179,7 @@ def hresetn(directory):
 def stopfail(directory):
     run = Run(directory, "stopfail")
     faults = {6: ref.stuck_lane(9, 1)}
-    run.step("march", march(ref.PAT_CHECKER), [sid0(2)], faults=faults, bitmap_pcs=[6, 7], max_words=4)
+    run.step("march", march(ref.PAT_CHECKER), [sid0(8, col_last=3)], faults=faults, bitmap_pcs=[6, 7], max_words=4)
 
 
 def dense(directory):
@@ -181,8 +187,12 @@ def dense(directory):
     faults = {pc: ref.stuck_lane((5 * pc + 3) % ref.LOGICAL_LANES, pc % 2) for pc in range(ref.PCS)}
     run.step("banks16", march(ref.PAT_CHECKER), [sid0(2)], faults=faults, bitmap_pcs=[0], max_words=16)
     run.clear()
-    area = ref.AddressRange(sid_last=2, row_first=0x1FFF, row_last=0x2000, col_last=3)
-    run.step("banks48", march(ref.PAT_CHECKER), [area], faults=faults, bitmap_pcs=[7], max_words=24)
+    # With 32 bank timer sets a 12-high stack is run one SID group at a time: SIDs 0 and 1, then SID 2.
+    lower = ref.AddressRange(sid_last=1, row_first=0x1FFF, row_last=0x2000, col_last=3)
+    run.step("banks48a", march(ref.PAT_CHECKER), [lower], faults=faults, bitmap_pcs=[])
+    upper = ref.AddressRange(sid_first=2, sid_last=2, row_first=0x1FFF, row_last=0x2000, col_last=3)
+    run.step("banks48b", march(ref.PAT_CHECKER), [upper], faults=faults, bitmap_pcs=[7], max_words=24,
+             registers=[(sid_base_address(channel), 2) for channel in range(ref.PCS // 2)])
 
 
 def clear(directory):

@@ -87,6 +87,7 @@ module hte_stack_model #(
   access_t writes [$];
 
   int unsigned cycle;
+  int trace_pc = -1;                                      // +trace_pc=N prints every command of PC N
   int unsigned seen_step;
   int unsigned seen_epoch;
   int unsigned step_reads;
@@ -156,6 +157,7 @@ module hte_stack_model #(
   endtask
 
   initial begin
+    if (!$value$plusargs("trace_pc=%d", trace_pc)) trace_pc = -1;
     active_bin = 1'b0;
     hi_edge_ps = NEVER;
     lo_edge_ps = NEVER;
@@ -240,6 +242,8 @@ module hte_stack_model #(
     slot = sid * 16 + bank;
     group = sid * 4 + bank / 4;
     commands++;
+    if (trace_pc == PC) $display("stack pc %0d cycle %0d: row op %0d sid %0d bank %0d row 0x%04h", PC, cycle,
+                                 command.op, sid, bank, command.row);
     case (command.op)
       ROW_ACT: begin
         if (bank_open[slot]) report("ACT to an open bank", sid, bank);
@@ -324,6 +328,8 @@ module hte_stack_model #(
     slot = sid * 16 + bank;
     group = sid * 4 + bank / 4;
     commands++;
+    if (trace_pc == PC) $display("stack pc %0d cycle %0d: column op %0d sid %0d bank %0d col %0d, index %0d", PC, cycle,
+                                 command.op, sid, bank, command.col, column_index);
     if (command.op != COL_RD && command.op != COL_WR) begin
       report($sformatf("column command with code %0d", command.op), sid, bank);
       return;
@@ -420,9 +426,12 @@ module hte_stack_model #(
     tick = active_bin ? int'(config_in.tick_lo) : int'(config_in.tick_hi);
     if (!config_in.refresh_enable || tick == 0) return;
     window_ps = real'((REFRESH_BANKS + 2 * int'(config_in.postpone) + 1) * tick + 64) * period_ps;
-    for (int slot = 0; slot < REFRESH_BANKS; slot++) begin
+    for (int offset = 0; offset < REFRESH_BANKS; offset++) begin
+      int slot;
+      slot = (int'(config_in.sid_base) * BANKS_PER_SID + offset) % SLOTS;
       if (now_ps - refreshed_ps[slot] > window_ps) begin
-        report($sformatf("refresh window, no refresh in %0.0f cycles", (now_ps - refreshed_ps[slot]) / period_ps),
+        report($sformatf("refresh window, no refresh in %0.0f cycles against %0.0f", (now_ps - refreshed_ps[slot]) / period_ps,
+                         window_ps / period_ps),
                slot / 16, slot % 16);
         refreshed_ps[slot] = now_ps;
       end

@@ -62,6 +62,7 @@ package hte_tb_pkg;
     logic [12:0] tick_hi;
     logic [12:0] tick_lo;
     logic [10:0] raaimt;
+    logic [1:0] sid_base;
     logic [15:0] repair;
   } stack_config_t;
 

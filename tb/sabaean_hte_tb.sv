@@ -264,6 +264,7 @@ module sabaean_hte_tb;
   logic [TIMING_PARAMS-1:0][TIMING_W-1:0] shadow_timing_lo [CHANNELS];
   logic [31:0] shadow_refresh [CHANNELS];
   logic [31:0] shadow_rfm [CHANNELS];
+  logic [1:0] shadow_sid_base [CHANNELS];
   logic [15:0] shadow_repair [PCS];
   logic [12:0] shadow_tick_hi;
   logic [12:0] shadow_tick_lo;
@@ -275,6 +276,7 @@ module sabaean_hte_tb;
       shadow_timing_lo[channel] = default_timing(1'b1);
       shadow_refresh[channel] = 32'h20;
       shadow_rfm[channel] = 32'd1024;
+      shadow_sid_base[channel] = '0;
       shadow_repair[2 * channel] = '0;
       shadow_repair[2 * channel + 1] = '0;
     end
@@ -296,6 +298,7 @@ module sabaean_hte_tb;
       if (index >= 32'h20 && index < 32'h20 + TIMING_PARAMS) shadow_timing_lo[channel][index - 32'h20] = data[TIMING_W-1:0];
       if (index == int'(CFG_REFRESH)) shadow_refresh[channel] = data;
       if (index == int'(CFG_RFM)) shadow_rfm[channel] = data;
+      if (index == int'(CFG_SID_BASE)) shadow_sid_base[channel] = data[1:0];
       if (index == int'(CFG_REPAIR_PC0)) shadow_repair[2 * channel] = data[15:0];
       if (index == int'(CFG_REPAIR_PC1)) shadow_repair[2 * channel + 1] = data[15:0];
     end
@@ -357,6 +360,7 @@ module sabaean_hte_tb;
       stack_config[pc].tick_hi = shadow_tick_hi;
       stack_config[pc].tick_lo = shadow_tick_lo;
       stack_config[pc].raaimt = shadow_rfm[pc / 2][10:0];
+      stack_config[pc].sid_base = shadow_sid_base[pc / 2];
       stack_config[pc].repair = shadow_repair[pc];
       expected_column[pc] = column_list[column_index[pc] % COLUMN_WORDS];
     end
@@ -873,7 +877,7 @@ module sabaean_hte_tb;
     int unsigned refreshed [PCS];
     engine_reset();
     clear_bitmaps();
-    set_refresh(32'h8 | 32'h1, 13'd12, 13'd10);
+    set_refresh(32'(4 << 2) | 32'h1, 13'd32, 13'd24);
     run_case("stopfail", "march", 0, 32'h2, 20000.0);
     check_step(1'b1);
     expect_read(REG_STATUS, 32'h1 << ST_STOPPED, 32'h1 << ST_STOPPED, "STATUS stopped on fail");
@@ -886,7 +890,7 @@ module sabaean_hte_tb;
 
     // Per-bank refresh goes on while the host holds the stop, well past the postpone window.
     foreach (refreshed[pc]) refreshed[pc] = refreshes[pc];
-    hold_ns = 1.5 * real'(48 + 2 * 2) * 12.0 * period_hi_ns;
+    hold_ns = 1.2 * real'(48 + 2 * 4) * 32.0 * period_hi_ns;
     #(hold_ns);
     for (int pc = 0; pc < PCS; pc++) begin
       if (refreshes[pc] - refreshed[pc] < 48) fail($sformatf("PC %0d refreshed %0d banks while stopped", pc,
@@ -905,7 +909,9 @@ module sabaean_hte_tb;
     run_case("dense", "banks16", 0, 32'h0, 20000.0);
     check_step(1'b0);
     clear_bitmaps();
-    run_case("dense", "banks48", 0, 32'h0, 20000.0);
+    run_case("dense", "banks48a", 0, 32'h0, 20000.0);
+    check_step(1'b0);
+    run_case("dense", "banks48b", 0, 32'h0, 20000.0);
     check_step(1'b0);
   endtask
 
@@ -946,9 +952,9 @@ module sabaean_hte_tb;
   task automatic run_longstep();
     engine_reset();
     clear_bitmaps();
-    set_refresh(32'h8 | 32'h1, 13'd16, 13'd12);
+    set_refresh(32'h20 | 32'h1, 13'd64, 13'd48);
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      reg_write(channel_register(channel, CFG_RFM), 32'd4);
+      reg_write(channel_register(channel, CFG_RFM), 32'd8);
     end
     run_case("longstep", "march", 0, 32'h0, 40000.0);
     check_step(1'b0);
@@ -964,7 +970,7 @@ module sabaean_hte_tb;
     engine_reset();
     switch_bin(1'b1);
     clear_bitmaps();
-    set_refresh(32'h20 | 32'h2 | 32'h1, 13'd0, 13'd6);
+    set_refresh(32'h20 | 32'h2 | 32'h1, 13'd0, 13'd24);
     run_case("lo", "loops", 1, 32'h1, 30000.0);
     check_step(1'b0);
     $display("FIGURE lo_throughput_gbps %0.2f", throughput_gbps(PERIOD_LO_NS, PERIOD_LO_NS));
