@@ -6,8 +6,8 @@ module hte_stack_model #(
   input  logic clk_lo,
   input  logic rst_n,
   input  logic checking,                                  // low until the engine reset has acted
-  input  real period_hi_ps,
-  input  real period_lo_ps,
+  input  var real period_hi_ps,
+  input  var real period_lo_ps,
   input  hte_tb_pkg::stack_config_t config_in,
   input  hte_tb_pkg::stack_faults_t faults,
   input  int unsigned drop_read,                          // read of the step, from 1, that gets no strobe

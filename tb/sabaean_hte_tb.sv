@@ -442,7 +442,7 @@ module sabaean_hte_tb;
     if (errors == 0 && stack_violations == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %s: %0d bench errors, %0d stack violations", test_name, errors, stack_violations);
+      $error("BENCH FAIL %s: %0d bench errors, %0d stack violations", test_name, errors, stack_violations);
     end
     $finish;
   endtask
