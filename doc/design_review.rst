@@ -46,7 +46,7 @@ runs are named by their plusargs (``test=NAME``).
      - Leaving scan shift with both root enables at 0, or powering up with both mux enables at 0, leaves no channel clock; a bin reset by ``rst_n`` in func_lo freezes the clk_lo legs.
      - serious
      - Clock control in non-scan asynchronous-reset flops, reset only by the engine reset to clk_hi with both roots open.
-     - four-state reset simulation; bench run ``rstn`` in func_lo
+     - four-state reset check (``make reset-sim``: engine reset, return from scan shift, each reset alone); bench run ``rstn``
    * - R7
      - ``rst_n`` just after a refresh: the reset timers see every bank idle and an ACT follows the refresh far too early; open rows stay open; reads in flight return into an empty tracker.
      - serious
@@ -56,7 +56,7 @@ runs are named by their plusargs (``test=NAME``).
      - A long read march keeps rows open in every cycle, so a due REFab can neither wait nor close the rows.
      - serious
      - REFpb to unreferenced banks during steps; a due REFab or an urgent refresh raises a maintenance request served at the generator's next row boundary; the stall counts in the throughput.
-     - bench run ``longstep``
+     - bench run ``longstep``, which still misses the refresh window by 8 cycles at a tick interval below the specified minimum (listed in ``signoff/pending``)
    * - R9
      - The clk_hi path to a far flop priced at about 621 ps against 600.
      - serious
