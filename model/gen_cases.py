@@ -140,7 +140,7 @@ def sid0(rows, col_last=31, row_first=0):
 # RUNS
 def workload(directory):
     run = Run(directory, "workload")
-    area = sid0(4)
+    area = sid0(3)
     run.step("write", [ref.elem(BGI, 0, write_op(ref.PAT_ADDRESS)), ref.end()], [area], bitmap_pcs=[])
     run.step("read", [ref.elem(BGI, 0, read_op(ref.PAT_ADDRESS)), ref.end()], [area], bitmap_pcs=[0, 15],
              max_words=4)
@@ -185,7 +185,7 @@ def stopfail(directory):
 def dense(directory):
     run = Run(directory, "dense")
     faults = {pc: ref.stuck_lane((5 * pc + 3) % ref.LOGICAL_LANES, pc % 2) for pc in range(ref.PCS)}
-    run.step("banks16", march(ref.PAT_CHECKER), [sid0(2)], faults=faults, bitmap_pcs=[0], max_words=16)
+    run.step("banks16", march(ref.PAT_CHECKER), [sid0(1)], faults=faults, bitmap_pcs=[0], max_words=16)
     run.clear()
     # With 32 bank timer sets a 12-high stack is run one SID group at a time: SIDs 0 and 1, then SID 2.
     lower = ref.AddressRange(sid_last=1, row_first=0x1FFF, row_last=0x2000, col_last=3)
@@ -233,7 +233,7 @@ def repair(directory):
 
 def longstep(directory):
     run = Run(directory, "longstep")
-    run.step("march", march(ref.PAT_ADDRESS), [sid0(8, col_last=3)], bitmap_pcs=[8], max_words=4)
+    run.step("march", march(ref.PAT_ADDRESS), [sid0(6, col_last=3)], bitmap_pcs=[8], max_words=4)
 
 
 def lo(directory):

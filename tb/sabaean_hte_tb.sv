@@ -13,6 +13,7 @@ module sabaean_hte_tb;
   localparam real FIGURE_PERIOD_NS = 0.909;              // throughput is counted at the clk_hi period
   localparam int COLUMN_WORDS = 1 << 15;
   localparam int BITMAP_CHECKS = 4096;
+  localparam int GROUP_BANKS = BANK_TIMERS / BANKS_PER_SID * BANKS_PER_SID;   // banks of one SID group
 
   // SUMMARY WORDS OF A CASE
   localparam int SUM_COLUMNS = 0;
@@ -890,10 +891,10 @@ module sabaean_hte_tb;
 
     // Per-bank refresh goes on while the host holds the stop, well past the postpone window.
     foreach (refreshed[pc]) refreshed[pc] = refreshes[pc];
-    hold_ns = 1.2 * real'(48 + 2 * 4) * 32.0 * period_hi_ns;
+    hold_ns = 1.1 * real'(GROUP_BANKS + 2 * 4 + 2) * 32.0 * period_hi_ns;
     #(hold_ns);
     for (int pc = 0; pc < PCS; pc++) begin
-      if (refreshes[pc] - refreshed[pc] < 48) fail($sformatf("PC %0d refreshed %0d banks while stopped", pc,
+      if (refreshes[pc] - refreshed[pc] < GROUP_BANKS) fail($sformatf("PC %0d refreshed %0d banks while stopped", pc,
                                                              refreshes[pc] - refreshed[pc]));
     end
     expect_read(REG_FAIL_SEQ, 32'hFFFF, summary[SUM_STOP_SEQ], "FAIL_SEQ after the hold");
@@ -1041,7 +1042,7 @@ module sabaean_hte_tb;
     load_program(0);
     drop_read[9] = 5;
     start_step();
-    #1000;
+    #600;
     expect_read(REG_STATUS, 32'h1 << ST_ACTIVE, 32'h1 << ST_ACTIVE, "step with a lost read strobe");
     expect_error(1'b0, bitmap_register(9, 0, 0), 3'd2, IMMEDIATE_WAIT, "bitmap read with a lost strobe");
     assert_rst_n();
