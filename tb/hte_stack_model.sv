@@ -132,8 +132,10 @@ module hte_stack_model #(
 
   task automatic report(string rule, int sid, int bank);
     violations++;
-    if (violations <= PRINTED_VIOLATIONS) $display("BENCH FAIL stack pc %0d cycle %0d (%0.1f ns, bin %0d): %s%s", PC, cycle, $realtime / 1000.0,
-             active_bin, rule, bank_name(sid, bank));
+    if (violations <= PRINTED_VIOLATIONS) begin
+      $display("BENCH FAIL stack pc %0d cycle %0d (%0.1f ns, bin %0d): %s%s", PC, cycle, $realtime / 1000.0,
+               active_bin, rule, bank_name(sid, bank));
+    end
   endtask
 
   function automatic int unsigned cycles_of(int parameter_index);
@@ -211,7 +213,8 @@ module hte_stack_model #(
       active_bin = bin;
       now_ps = $realtime;
       if (reads.size() != 0 || writes.size() != 0) begin
-        report($sformatf("bin changed with %0d reads and %0d writes in flight", reads.size(), writes.size()), -1, -1);
+        report($sformatf("bin changed with %0d reads and %0d writes in flight", reads.size(), writes.size()),
+               -1, -1);
       end
       restart_refresh_windows();
     end
@@ -223,9 +226,15 @@ module hte_stack_model #(
     int bank;
     sid = slot / 16;
     bank = slot % 16;
-    if (too_soon(act_ps[slot], T_RAS)) timing_fail(all_banks ? "tRAS, ACT to PREA" : "tRAS, ACT to PRE", act_ps[slot], T_RAS, sid, bank);
-    if (too_soon(rd_ps[slot], T_RTP)) timing_fail(all_banks ? "tRTP, RD to PREA" : "tRTP, RD to PRE", rd_ps[slot], T_RTP, sid, bank);
-    if (too_soon(wr_ps[slot], T_WR)) timing_fail(all_banks ? "tWR, WR to PREA" : "tWR, WR to PRE", wr_ps[slot], T_WR, sid, bank);
+    if (too_soon(act_ps[slot], T_RAS)) begin
+      timing_fail(all_banks ? "tRAS, ACT to PREA" : "tRAS, ACT to PRE", act_ps[slot], T_RAS, sid, bank);
+    end
+    if (too_soon(rd_ps[slot], T_RTP)) begin
+      timing_fail(all_banks ? "tRTP, RD to PREA" : "tRTP, RD to PRE", rd_ps[slot], T_RTP, sid, bank);
+    end
+    if (too_soon(wr_ps[slot], T_WR)) begin
+      timing_fail(all_banks ? "tWR, WR to PREA" : "tWR, WR to PRE", wr_ps[slot], T_WR, sid, bank);
+    end
     bank_open[slot] = 1'b0;
     pre_ps[slot] = now_ps;
     last_pre_ps = now_ps;
@@ -247,17 +256,34 @@ module hte_stack_model #(
     case (command.op)
       ROW_ACT: begin
         if (bank_open[slot]) report("ACT to an open bank", sid, bank);
-        if (too_soon(pre_ps[slot], T_RP)) timing_fail("tRP, PRE to ACT", pre_ps[slot], T_RP, sid, bank);
-        if (too_soon(act_ps[slot], T_RC)) timing_fail("tRC, ACT to ACT", act_ps[slot], T_RC, sid, bank);
-        if (too_soon(last_act_ps, T_RRD_S)) timing_fail("tRRD_S, ACT to ACT", last_act_ps, T_RRD_S, sid, bank);
-        if (too_soon(last_act_group_ps[group], T_RRD_L)) timing_fail("tRRD_L, ACT to ACT in one bank group", last_act_group_ps[group], T_RRD_L, sid, bank);
-        if (too_soon(act_history[0], T_FAW)) timing_fail("tFAW, fifth ACT in the window", act_history[0], T_FAW, sid, bank);
-        if (too_soon(refpb_ps[slot], T_RFC_PB)) timing_fail("tRFCpb, REFpb to ACT", refpb_ps[slot], T_RFC_PB, sid, bank);
-        if (too_soon(rfm_ps[slot], T_RFM)) timing_fail("tRFM, RFMpb to ACT", rfm_ps[slot], T_RFM, sid, bank);
-        if (too_soon(last_refab_ps, T_RFC_AB)) timing_fail("tRFCab, REFab to ACT", last_refab_ps, T_RFC_AB, sid, bank);
+        if (too_soon(pre_ps[slot], T_RP)) begin
+          timing_fail("tRP, PRE to ACT", pre_ps[slot], T_RP, sid, bank);
+        end
+        if (too_soon(act_ps[slot], T_RC)) begin
+          timing_fail("tRC, ACT to ACT", act_ps[slot], T_RC, sid, bank);
+        end
+        if (too_soon(last_act_ps, T_RRD_S)) begin
+          timing_fail("tRRD_S, ACT to ACT", last_act_ps, T_RRD_S, sid, bank);
+        end
+        if (too_soon(last_act_group_ps[group], T_RRD_L)) begin
+          timing_fail("tRRD_L, ACT to ACT in one bank group", last_act_group_ps[group], T_RRD_L, sid, bank);
+        end
+        if (too_soon(act_history[0], T_FAW)) begin
+          timing_fail("tFAW, fifth ACT in the window", act_history[0], T_FAW, sid, bank);
+        end
+        if (too_soon(refpb_ps[slot], T_RFC_PB)) begin
+          timing_fail("tRFCpb, REFpb to ACT", refpb_ps[slot], T_RFC_PB, sid, bank);
+        end
+        if (too_soon(rfm_ps[slot], T_RFM)) begin
+          timing_fail("tRFM, RFMpb to ACT", rfm_ps[slot], T_RFM, sid, bank);
+        end
+        if (too_soon(last_refab_ps, T_RFC_AB)) begin
+          timing_fail("tRFCab, REFab to ACT", last_refab_ps, T_RFC_AB, sid, bank);
+        end
         act_count[slot]++;
         if (act_count[slot] > int'(config_in.raaimt)) begin
-          report($sformatf("RAAIMT, ACT %0d without RFMpb against %0d", act_count[slot], config_in.raaimt), sid, bank);
+          report($sformatf("RAAIMT, ACT %0d without RFMpb against %0d", act_count[slot], config_in.raaimt),
+                 sid, bank);
         end
         bank_open[slot] = 1'b1;
         open_row[slot] = command.row;
@@ -278,9 +304,15 @@ module hte_stack_model #(
       end
       ROW_REFPB: begin
         if (bank_open[slot]) report("REFpb to an open bank", sid, bank);
-        if (too_soon(pre_ps[slot], T_RP)) timing_fail("tRP, PRE to REFpb", pre_ps[slot], T_RP, sid, bank);
-        if (too_soon(last_refpb_ps, T_RREFD)) timing_fail("tRREFD, REFpb to REFpb", last_refpb_ps, T_RREFD, sid, bank);
-        if (too_soon(last_refab_ps, T_RFC_AB)) timing_fail("tRFCab, REFab to REFpb", last_refab_ps, T_RFC_AB, sid, bank);
+        if (too_soon(pre_ps[slot], T_RP)) begin
+          timing_fail("tRP, PRE to REFpb", pre_ps[slot], T_RP, sid, bank);
+        end
+        if (too_soon(last_refpb_ps, T_RREFD)) begin
+          timing_fail("tRREFD, REFpb to REFpb", last_refpb_ps, T_RREFD, sid, bank);
+        end
+        if (too_soon(last_refab_ps, T_RFC_AB)) begin
+          timing_fail("tRFCab, REFab to REFpb", last_refab_ps, T_RFC_AB, sid, bank);
+        end
         refpb_ps[slot] = now_ps;
         refreshed_ps[slot] = now_ps;
         last_refpb_ps = now_ps;
@@ -292,8 +324,12 @@ module hte_stack_model #(
           if (bank_open[other]) report("REFab with an open bank", other / 16, other % 16);
         end
         // The specification names no PRE to REFab rule; tRP is held as for REFpb.
-        if (too_soon(last_pre_ps, T_RP)) timing_fail("tRP, PRE to REFab", last_pre_ps, T_RP, -1, -1);
-        if (too_soon(last_refab_ps, T_RFC_AB)) timing_fail("tRFCab, REFab to REFab", last_refab_ps, T_RFC_AB, -1, -1);
+        if (too_soon(last_pre_ps, T_RP)) begin
+          timing_fail("tRP, PRE to REFab", last_pre_ps, T_RP, -1, -1);
+        end
+        if (too_soon(last_refab_ps, T_RFC_AB)) begin
+          timing_fail("tRFCab, REFab to REFab", last_refab_ps, T_RFC_AB, -1, -1);
+        end
         last_refab_ps = now_ps;
         for (int other = 0; other < SLOTS; other++) refreshed_ps[other] = now_ps;
         last_refresh_ps = now_ps;
@@ -302,7 +338,9 @@ module hte_stack_model #(
       end
       ROW_RFMPB: begin
         if (bank_open[slot]) report("RFMpb to an open bank", sid, bank);
-        if (too_soon(pre_ps[slot], T_RP)) timing_fail("tRP, PRE to RFMpb", pre_ps[slot], T_RP, sid, bank);
+        if (too_soon(pre_ps[slot], T_RP)) begin
+          timing_fail("tRP, PRE to RFMpb", pre_ps[slot], T_RP, sid, bank);
+        end
         rfm_ps[slot] = now_ps;
         act_count[slot] = 0;
         rfms++;
@@ -328,19 +366,31 @@ module hte_stack_model #(
     slot = sid * 16 + bank;
     group = sid * 4 + bank / 4;
     commands++;
-    if (trace_pc == PC) $display("stack pc %0d cycle %0d: column op %0d sid %0d bank %0d col %0d, index %0d", PC, cycle,
-                                 command.op, sid, bank, command.col, column_index);
+    if (trace_pc == PC) begin
+      $display("stack pc %0d cycle %0d: column op %0d sid %0d bank %0d col %0d, index %0d", PC, cycle, command.op,
+               sid, bank, command.col, column_index);
+    end
     if (command.op != COL_RD && command.op != COL_WR) begin
       report($sformatf("column command with code %0d", command.op), sid, bank);
       return;
     end
     if (!bank_open[slot]) report({command.op == COL_RD ? "RD" : "WR", " to a closed bank"}, sid, bank);
-    if (too_soon(act_ps[slot], T_RCD)) timing_fail("tRCD, ACT to column", act_ps[slot], T_RCD, sid, bank);
-    if (too_soon(last_column_any_ps, T_CCD_S)) timing_fail("tCCD_S, column to column", last_column_any_ps, T_CCD_S, sid, bank);
-    if (too_soon(last_column_group_ps[group], T_CCD_L)) timing_fail("tCCD_L, column to column in one bank group", last_column_group_ps[group], T_CCD_L, sid, bank);
+    if (too_soon(act_ps[slot], T_RCD)) begin
+      timing_fail("tRCD, ACT to column", act_ps[slot], T_RCD, sid, bank);
+    end
+    if (too_soon(last_column_any_ps, T_CCD_S)) begin
+      timing_fail("tCCD_S, column to column", last_column_any_ps, T_CCD_S, sid, bank);
+    end
+    if (too_soon(last_column_group_ps[group], T_CCD_L)) begin
+      timing_fail("tCCD_L, column to column in one bank group", last_column_group_ps[group], T_CCD_L, sid, bank);
+    end
     if (command.op == COL_RD) begin
-      if (too_soon(last_wr_ps, T_WTR_S)) timing_fail("tWTR_S, WR to RD", last_wr_ps, T_WTR_S, sid, bank);
-      if (too_soon(last_wr_group_ps[group], T_WTR_L)) timing_fail("tWTR_L, WR to RD in one bank group", last_wr_group_ps[group], T_WTR_L, sid, bank);
+      if (too_soon(last_wr_ps, T_WTR_S)) begin
+        timing_fail("tWTR_S, WR to RD", last_wr_ps, T_WTR_S, sid, bank);
+      end
+      if (too_soon(last_wr_group_ps[group], T_WTR_L)) begin
+        timing_fail("tWTR_L, WR to RD in one bank group", last_wr_group_ps[group], T_WTR_L, sid, bank);
+      end
     end else begin
       if (too_soon(last_rd_ps, T_RTW)) timing_fail("tRTW, RD to WR", last_rd_ps, T_RTW, sid, bank);
     end
@@ -348,12 +398,13 @@ module hte_stack_model #(
     // Reference stream
     expected = stream_col_t'(expected_column);
     if (column_index >= column_limit) begin
-      report($sformatf("column %0d beyond the %0d of the reference stream", column_index, column_limit), sid, bank);
+      report($sformatf("column %0d beyond the %0d of the reference stream", column_index, column_limit),
+             sid, bank);
     end else if (command.op != expected.op || command.sid != expected.sid || command.bank != expected.bank
                  || command.col != expected.col || open_row[slot] != expected.row) begin
       report($sformatf("column %0d is op %0d row 0x%04h col %0d, reference op %0d sid %0d bank %0d row 0x%04h col %0d",
-                       column_index, command.op, open_row[slot], command.col, expected.op, expected.sid,
-                       expected.bank, expected.row, expected.col), sid, bank);
+                       column_index, command.op, open_row[slot], command.col, expected.op, expected.sid, expected.bank,
+                       expected.row, expected.col), sid, bank);
     end
     if (column_index == 0) first_column_ps = now_ps;
     last_column_ps = now_ps;
@@ -430,9 +481,8 @@ module hte_stack_model #(
       int slot;
       slot = (int'(config_in.sid_base) * BANKS_PER_SID + offset) % SLOTS;
       if (now_ps - refreshed_ps[slot] > window_ps) begin
-        report($sformatf("refresh window, no refresh in %0.0f cycles against %0.0f", (now_ps - refreshed_ps[slot]) / period_ps,
-                         window_ps / period_ps),
-               slot / 16, slot % 16);
+        report($sformatf("refresh window, no refresh in %0.0f cycles against %0.0f",
+                         (now_ps - refreshed_ps[slot]) / period_ps, window_ps / period_ps), slot / 16, slot % 16);
         refreshed_ps[slot] = now_ps;
       end
     end

@@ -296,7 +296,9 @@ module sabaean_hte_tb;
       channel = int'(address - REG_CHANNEL) / 32'h400;
       index = (int'(address - REG_CHANNEL) % 32'h400) / 4;
       if (index < TIMING_PARAMS) shadow_timing_hi[channel][index] = data[TIMING_W-1:0];
-      if (index >= 32'h20 && index < 32'h20 + TIMING_PARAMS) shadow_timing_lo[channel][index - 32'h20] = data[TIMING_W-1:0];
+      if (index >= 32'h20 && index < 32'h20 + TIMING_PARAMS) begin
+        shadow_timing_lo[channel][index - 32'h20] = data[TIMING_W-1:0];
+      end
       if (index == int'(CFG_REFRESH)) shadow_refresh[channel] = data;
       if (index == int'(CFG_RFM)) shadow_rfm[channel] = data;
       if (index == int'(CFG_SID_BASE)) shadow_sid_base[channel] = data[1:0];
@@ -466,7 +468,8 @@ module sabaean_hte_tb;
     logic [31:0] data;
     reg_read(address, data);
     if ((data & mask) !== (expected & mask)) begin
-      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, expected, mask));
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, expected,
+                     mask));
     end
   endtask
 
@@ -746,7 +749,9 @@ module sabaean_hte_tb;
     $display("FIGURE cycles %0d", $rtoi((last_column_ps[0] - first_column_ps[0]) / (period_hi_ns * 1000.0)) + 1);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", last_column_ps[0] / 1000.0);
-    if (write_gbps < 563.0 || read_gbps < 563.0) fail($sformatf("throughput %0.2f and %0.2f GB/s, below 563.0", write_gbps, read_gbps));
+    if (write_gbps < 563.0 || read_gbps < 563.0) begin
+      fail($sformatf("throughput %0.2f and %0.2f GB/s, below 563.0", write_gbps, read_gbps));
+    end
   endtask
 
   // RUN: IDLE
@@ -764,7 +769,9 @@ module sabaean_hte_tb;
     #1000;
     $display("FIGURE idle_start_ns %0.1f", start_ns);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
-    if (total_commands() != commands_before) fail($sformatf("%0d DFI commands while idle", total_commands() - commands_before));
+    if (total_commands() != commands_before) begin
+      fail($sformatf("%0d DFI commands while idle", total_commands() - commands_before));
+    end
     expect_read(REG_STATUS, 32'h1 << ST_ACTIVE, 32'h0, "STATUS while idle");
   endtask
 
