@@ -144,9 +144,19 @@ module hte_chan_regs
     end
   end
 
+  // The channel reset comes from the synchronizer at the west edge and is taken again here, so that
+  // one flop does not reach every register of this block in the same cycle. The block enters and
+  // leaves reset a cycle after the step controller; the bridge's hold reads as set for two cycles
+  // after a reset, so no bus request arrives in that cycle.
+  logic local_reset;
+
+  always_ff @(posedge clk) begin
+    local_reset <= rst;
+  end
+
   // BUS SEQUENCE
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       state <= IDLE;
       bus_ack <= 1'b0;
       bus_err <= 1'b0;
@@ -267,7 +277,7 @@ module hte_chan_regs
 
   // REGISTER WRITES
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       config_bits <= '0;
       pc_mask <= '1;
       refresh_interval_hi <= '0;

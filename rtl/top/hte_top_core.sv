@@ -86,6 +86,7 @@ module hte_top_core
   logic [31:0] access_rdata;
 
   // step control
+  logic hold_local;
   logic start_toggle;
   logic stop_toggle;
   logic clear_toggle;
@@ -202,10 +203,22 @@ module hte_top_core
     assign ready_by_channel[column + 4] = ready_seen[column][1];
   end
 
+  // The hold comes from the bridge's synchronizer at the west edge and is taken again here, so that
+  // no logic of the step controller hangs on a wire across the die. The step controller and the
+  // refresh timer both see it a cycle later; it reads as set through a reset, as the
+  // synchronizer's output does.
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      hold_local <= 1'b1;
+    end else begin
+      hold_local <= hold;
+    end
+  end
+
   hte_step_ctrl u_step (
     .clk(clk_free),
     .rst(rst),
-    .hold(hold),
+    .hold(hold_local),
     .ctrl_write(ctrl_write),
     .ctrl_bits(ctrl_bits),
     .program_select(program_select),
@@ -246,7 +259,7 @@ module hte_top_core
   hte_refresh_timer u_refresh (
     .clk(clk_free),
     .rst(rst),
-    .hold(hold),
+    .hold(hold_local),
     .defer(refresh_defer),
     .bin_lo(bin_lo),
     .interval_hi(refresh_interval_hi),
