@@ -48,6 +48,9 @@ if {$flat_clock eq "scan_clk"} {
   # so that the clock legs pass edges. It gets no hold check, since otherwise the gate of the hclk test bypass
   # would check it against the falling edge of scan_clk.
   set_false_path -hold -from [get_ports test_mode]
+  # scan_en is also held high through the whole shift, and the tester moves it only with scan_clk stopped.
+  # Timed as data here, it would meet the SE pins against clock arrivals of 800 ps with no delay of its own.
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # The top's constraints hold the unselected clock pins of each partition's view. Flat, each partition's own
