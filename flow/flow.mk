@@ -51,11 +51,10 @@ hte_channel_MACRO_LIBS =
 hte_channel_LEFS =
 hte_channel_FLOORPLAN_INPUTS = $(TOP_SIZE)/sabaean_hte.v
 hte_channel_FLOORPLAN_ARGS = --top-netlist $(hte_channel_FLOORPLAN_INPUTS)
-# The routed ECO serves the partition. At the top it had not converged after five rounds and 30 minutes (hold
-# stayed at -91 ps on DFI outputs, which the top times from its own registers' mean clock arrival), so the top
-# goes to its fill cells from detailed routing.
+# The routed ECO runs at both levels. At the top it takes about 25 minutes, half of it in rounds on slew
+# limits that it then undoes.
 hte_channel_ROUTED_ECO = 1
-sabaean_hte_ROUTED_ECO = 0
+sabaean_hte_ROUTED_ECO = 1
 hte_channel_CTS_SCRIPTS = $(FLOW_DIR)/scripts/clock_mux.tcl
 sabaean_hte_CTS_SCRIPTS = $(FLOW_DIR)/sabaean_hte/clock_tree.tcl $(FLOW_DIR)/scripts/clock_mux.tcl
 
@@ -155,7 +154,7 @@ $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/place.done $(BUILD_DIR)/$(1)/keys/
 
 $(BUILD_DIR)/$(1)/keys/route.key: FORCE
 	@$(STAMP) $$@ $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/modes.tcl $(TOOLS_DIR)/routed_eco.tcl \
-		$(TOOLS_DIR)/eco_stage.tcl \
+		$(TOOLS_DIR)/eco_stage.tcl "=$$($(1)_ROUTED_ECO)" \
 		$$($(1)_ROUTE_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/global_route.done: $(BUILD_DIR)/$(1)/cts.done $(BUILD_DIR)/$(1)/keys/route.key
