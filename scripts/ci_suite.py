@@ -4,6 +4,7 @@ import argparse
 import pathlib
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -23,6 +24,10 @@ STEPS = [
     ("equivalence", "make equiv-hte_channel"),
     ("early", "make early-signoff"),
 ]
+
+# The bench step shares no files with the others, so it runs beside them and CI takes about as long as the
+# longer of the two lanes.
+LANES = [["bench"], ["pytest", "unit", "binswitch", "reset", "ci-place", "equivalence", "early"]]
 
 
 # A step named by a key without a colon in signoff/pending is a listed miss. It
@@ -53,34 +58,49 @@ def main():
 
     log_dir = ROOT / "build" / "ci"
     log_dir.mkdir(parents=True, exist_ok=True)
-    passed = 0
-    failed = 0
-    for name, command in STEPS:
-        if args.only and name not in args.only:
-            continue
+    commands = dict(STEPS)
+    lanes = [[name for name in lane if not args.only or name in args.only] for lane in LANES]
+    print_lock = threading.Lock()
+    results = {}
+
+    def run_step(name):
         start = time.monotonic()
         log_path = log_dir / f"{name}.log"
         with log_path.open("w") as log:
-            result = subprocess.run(command, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+            result = subprocess.run(commands[name], shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
         seconds = time.monotonic() - start
         expected_miss = name in misses
         if result.returncode == 0 and not expected_miss:
-            passed += 1
-            print(f"PASS {name} ({seconds:.0f} s)")
+            verdict, lines = True, [f"PASS {name} ({seconds:.0f} s)"]
         elif result.returncode != 0 and expected_miss:
-            passed += 1
-            print(f"MISS {name} ({seconds:.0f} s), listed: {misses[name]}")
+            verdict, lines = True, [f"MISS {name} ({seconds:.0f} s), listed: {misses[name]}"]
+        elif expected_miss:
+            verdict, lines = False, [f"FAIL {name} ({seconds:.0f} s): listed as a miss but passed; remove its row"]
         else:
-            failed += 1
-            if expected_miss:
-                print(f"FAIL {name} ({seconds:.0f} s): listed as a miss but passed; remove its row")
-            else:
-                print(f"FAIL {name} ({seconds:.0f} s), exit {result.returncode}; last lines of {log_path}:")
-                lines = log_path.read_text(errors="replace").splitlines()
-                for line in lines[-25:]:
-                    print(f"    {line}")
-        sys.stdout.flush()
+            verdict = False
+            lines = [f"FAIL {name} ({seconds:.0f} s), exit {result.returncode}; last lines of {log_path}:"]
+            log_lines = log_path.read_text(errors="replace").splitlines()
+            lines += [f"    {line}" for line in log_lines[-25:]]
+        with print_lock:
+            results[name] = verdict
+            print("\n".join(lines))
+            sys.stdout.flush()
 
+    def run_lane(lane):
+        for name in lane:
+            run_step(name)
+
+    threads = [threading.Thread(target=run_lane, args=(lane,)) for lane in lanes if lane]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+
+    unknown = [name for name in (args.only or []) if name not in commands]
+    for name in unknown:
+        print(f"FAIL {name}: no such step")
+    passed = sum(1 for verdict in results.values() if verdict)
+    failed = sum(1 for verdict in results.values() if not verdict) + len(unknown)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
