@@ -20,4 +20,9 @@ read_sdc $::env(LEVEL_SDC_SHIFT_FILE)
 set_mode func_hi
 set_propagated_clock [all_clocks]
 
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# The top aims above zero, since sign-off's extraction read its worst paths about 12 ps slower than the repair's.
+set setup_margin 0
+if {[env_var_exists_and_non_empty ROUTED_SETUP_MARGIN]} {
+  set setup_margin $::env(ROUTED_SETUP_MARGIN)
+}
+repair_routed_timing -setup_margin $setup_margin -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
