@@ -25,4 +25,9 @@ set setup_margin 0
 if {[env_var_exists_and_non_empty ROUTED_SETUP_MARGIN]} {
   set setup_margin $::env(ROUTED_SETUP_MARGIN)
 }
-repair_routed_timing -setup_margin $setup_margin -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+set hold_margin 5
+if {[env_var_exists_and_non_empty ROUTED_HOLD_MARGIN]} {
+  set hold_margin $::env(ROUTED_HOLD_MARGIN)
+}
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
