@@ -55,8 +55,9 @@ hte_channel_FLOORPLAN_ARGS = --top-netlist $(hte_channel_FLOORPLAN_INPUTS)
 # limits that it then undoes.
 hte_channel_ROUTED_ECO = 1
 sabaean_hte_ROUTED_ECO = 1
-# Setup slack, in ps, that the top's routed ECO aims for.
+# Setup and hold slack, in ps, that the top's routed ECO aims for.
 sabaean_hte_ROUTED_SETUP_MARGIN = 20
+sabaean_hte_ROUTED_HOLD_MARGIN = 10
 hte_channel_CTS_SCRIPTS = $(FLOW_DIR)/scripts/clock_mux.tcl
 sabaean_hte_CTS_SCRIPTS = $(FLOW_DIR)/sabaean_hte/clock_tree.tcl $(FLOW_DIR)/scripts/clock_mux.tcl
 
@@ -156,7 +157,7 @@ $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/place.done $(BUILD_DIR)/$(1)/keys/
 
 $(BUILD_DIR)/$(1)/keys/route.key: FORCE
 	@$(STAMP) $$@ $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/modes.tcl $(TOOLS_DIR)/routed_eco.tcl \
-		$(TOOLS_DIR)/eco_stage.tcl "=$$($(1)_ROUTED_ECO)$$(if $$($(1)_ROUTED_SETUP_MARGIN), margin $$($(1)_ROUTED_SETUP_MARGIN))" \
+		$(TOOLS_DIR)/eco_stage.tcl "=$$($(1)_ROUTED_ECO)$$(if $$($(1)_ROUTED_SETUP_MARGIN), margin $$($(1)_ROUTED_SETUP_MARGIN))$$(if $$($(1)_ROUTED_HOLD_MARGIN), hold $$($(1)_ROUTED_HOLD_MARGIN))" \
 		$$($(1)_ROUTE_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/global_route.done: $(BUILD_DIR)/$(1)/cts.done $(BUILD_DIR)/$(1)/keys/route.key
@@ -169,7 +170,7 @@ $(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/global_route.done
 	cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_unrepaired.odb
 	if [ "$$($(1)_ROUTED_ECO)" = 1 ]; then \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(TOOLS_DIR)/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	    ROUTED_SETUP_MARGIN=$$($(1)_ROUTED_SETUP_MARGIN); \
+	    ROUTED_SETUP_MARGIN=$$($(1)_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$$($(1)_ROUTED_HOLD_MARGIN); \
 	fi
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@

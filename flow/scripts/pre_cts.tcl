@@ -4,9 +4,10 @@ set_wire_rc -clock -layer M5
 
 # INPUT BUFFERS
 # The placement step buffers the ports, but passes over an input whose first loads it takes as its own
-# synchronizer or clock control. Every data input gets a buffer ahead of its logic.
+# synchronizer or clock control. Every data input gets a buffer ahead of its logic, and so does hclk, whose
+# port meets the test bypass mux ahead of its tree.
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_hi clk_lo hclk scan_clk} || [$bterm getNet] eq "NULL"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_hi clk_lo scan_clk} || [$bterm getNet] eq "NULL"} {
     continue
   }
   set net [$bterm getNet]
