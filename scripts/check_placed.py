@@ -264,7 +264,7 @@ def trace_chains(design, report, expected):
                     return ("flop", component)
                 if master == "hte_channel" and pin.startswith("scan_in["):
                     return ("partition", (component, pin.replace("scan_in", "scan_out")))
-                if re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                if re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
                     next_net = pin_net.get((component, "Y"))
                     if next_net:
                         frontier.append(next_net)
