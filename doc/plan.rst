@@ -502,6 +502,17 @@ program. The self-checking top-level testbench is written from this
 specification and the interface document, with a stack model that checks
 every DFI timing rule and injects lane faults.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6e68935. Its last changes answer the long paths
+of the first routed layouts: the merge buffer's lookup stage and the column
+hubs' own copies of the resets, requests and status (run r15), and the hold
+and channel reset taken again beside the step controller and the channel
+register block (top sign-off timing of r14). From here an RTL change needs a
+reason from a timing or sign-off report, a design review finding or a failing
+test, and its commit names that reason.
+
 Measured sizes
 --------------
 
