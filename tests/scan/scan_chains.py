@@ -11,7 +11,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 RESET_PORTS = {"rst_n", "hresetn", "clk_rst_n"}
 TESTBENCH_PORTS = {"scan_clk", "test_mode", "scan_en", "scan_in", "scan_out"}
 
