@@ -58,6 +58,12 @@ sabaean_hte_ROUTED_ECO = 1
 # Setup and hold slack, in ps, that the top's routed ECO aims for.
 sabaean_hte_ROUTED_SETUP_MARGIN = 20
 sabaean_hte_ROUTED_HOLD_MARGIN = 10
+# The second routed ECO times the top on parasitics extracted as sign-off extracts them
+# (tools/spef_extract.tcl, tools/spef_eco_stage.tcl): rounds of repair, each followed by a fresh extraction,
+# and the slack it aims for in ps (tools/README.rst, Second routed ECO).
+sabaean_hte_SPEF_ECO_ROUNDS = 1
+sabaean_hte_SPEF_ECO_SETUP_MARGIN = 5
+sabaean_hte_SPEF_ECO_HOLD_MARGIN = 5
 hte_channel_CTS_SCRIPTS = $(FLOW_DIR)/scripts/clock_mux.tcl
 sabaean_hte_CTS_SCRIPTS = $(FLOW_DIR)/sabaean_hte/clock_tree.tcl $(FLOW_DIR)/scripts/clock_mux.tcl
 
@@ -73,6 +79,22 @@ sabaean_hte_UNIT_PATHS = 1
 
 .PHONY: FORCE
 FORCE:
+
+# SECOND ROUTED ECO, ON SIGN-OFF'S PARASITICS
+# $(1) level. Each round writes the routed DEF, extracts it in OpenROAD and repairs on that SPEF;
+# a last extraction then reports the timing that the fill and final stages inherit (5_2_spef_eco_check.log).
+define SPEF_ECO
+$($(1)_ORFS) run RUN_SCRIPT=$(TOOLS_DIR)/def_stage.tcl RUN_LOG_NAME_STEM=5_2_def
+for round in $(shell seq 1 $($(1)_SPEF_ECO_ROUNDS)) check; do \
+	  SPEF_LEFS="$(TECH_LEF) $(CELL_LEFS) $($(1)_LEFS)" SPEF_DEF=$($(1)_RESULTS)/5_2_route.def \
+	  SPEF_OUT=$($(1)_RESULTS)/5_2_route.spef SPEF_RC=$(PLATFORM_DIR)/setRC.tcl SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit $(TOOLS_DIR)/spef_extract.tcl \
+	    > $($(1)_BUILD)/orfs/logs/asap7/$(1)/base/5_2_spef_$$round.log 2>&1 || exit 1; \
+	  $($(1)_ORFS) run RUN_SCRIPT=$(TOOLS_DIR)/spef_eco_stage.tcl RUN_LOG_NAME_STEM=5_2_spef_eco_$$round \
+	    ECO_SPEF=$($(1)_RESULTS)/5_2_route.spef ECO_REPAIR=$$([ $$round = check ] && echo 0 || echo 1) \
+	    ECO_SETUP_MARGIN=$($(1)_SPEF_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$($(1)_SPEF_ECO_HOLD_MARGIN) || exit 1; \
+	done
+endef
 
 # STAGES OF ONE LEVEL
 # $(1) level
@@ -158,6 +180,8 @@ $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/place.done $(BUILD_DIR)/$(1)/keys/
 $(BUILD_DIR)/$(1)/keys/route.key: FORCE
 	@$(STAMP) $$@ $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/modes.tcl $(TOOLS_DIR)/routed_eco.tcl \
 		$(TOOLS_DIR)/eco_stage.tcl "=$$($(1)_ROUTED_ECO)$$(if $$($(1)_ROUTED_SETUP_MARGIN), margin $$($(1)_ROUTED_SETUP_MARGIN))$$(if $$($(1)_ROUTED_HOLD_MARGIN), hold $$($(1)_ROUTED_HOLD_MARGIN))" \
+		$$(if $$($(1)_SPEF_ECO_ROUNDS),$(TOOLS_DIR)/def_stage.tcl $(TOOLS_DIR)/eco_modes.tcl $(TOOLS_DIR)/spef_extract.tcl $(TOOLS_DIR)/spef_eco_stage.tcl \
+		  "=spef rounds $$($(1)_SPEF_ECO_ROUNDS) setup $$($(1)_SPEF_ECO_SETUP_MARGIN) hold $$($(1)_SPEF_ECO_HOLD_MARGIN)") \
 		$$($(1)_ROUTE_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/global_route.done: $(BUILD_DIR)/$(1)/cts.done $(BUILD_DIR)/$(1)/keys/route.key
@@ -172,6 +196,7 @@ $(BUILD_DIR)/$(1)/route.done: $(BUILD_DIR)/$(1)/global_route.done
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(TOOLS_DIR)/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	    ROUTED_SETUP_MARGIN=$$($(1)_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$$($(1)_ROUTED_HOLD_MARGIN); \
 	fi
+	$$(if $$($(1)_SPEF_ECO_ROUNDS),$$(call SPEF_ECO,$(1)))
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
