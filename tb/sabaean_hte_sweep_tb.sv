@@ -593,7 +593,10 @@ module sabaean_hte_sweep_tb;
     if (error) fail($sformatf("program %0d load got ERROR", sram));
   endtask
 
+  // The refresh windows restart before the first write too, since the stack models apply each
+  // register as its write completes.
   task automatic set_refresh(logic [31:0] refresh, logic [12:0] tick_hi, logic [12:0] tick_lo);
+    refresh_epoch++;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       reg_write(channel_register(channel, CFG_REFRESH), refresh);
     end
@@ -910,11 +913,13 @@ module sabaean_hte_sweep_tb;
 
   // RUN: LANES
   // Both spares of every PC in use and fails in every bitmap, with tWTR_L and tFAW long enough to use
-  // the upper bits of their counters. rst_n then cuts a clear short, and
+  // the upper bits of their counters. rst_n then cuts a clear short soon after a long REFab, and
   // the clear after the next step must still empty every word. Every failing word of both steps lies
   // below the point where the reset cuts the first clear. The second step has both spares of every
   // PC on lane 0.
   task automatic run_lanes();
+    int unsigned refabs_before [PCS];
+    real refab_ns;
     engine_reset();
     clear_bitmaps();
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -924,10 +929,26 @@ module sabaean_hte_sweep_tb;
     run_case("sweep", "lanes", 0, 32'h0, 20000.0);
     check_step(1'b0);
 
+    // An all-bank refresh with tRFCab near the top of its range goes out just before the clear, so
+    // the reset lands while every bank timer still counts it down.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_write(channel_register(channel, CFG_TIMING_HI + T_RFC_AB), 32'd500);
+    end
+    foreach (refabs_before[pc]) refabs_before[pc] = refabs[pc];
+    set_refresh(32'(4 << 2) | 32'h2 | 32'h1, 13'd16, 13'd12);
+    for (int pc = 0; pc < PCS; pc++) begin
+      while (refabs[pc] == refabs_before[pc]) @(posedge clk_hi);
+    end
+    refab_ns = $realtime;
+
     reg_write(REG_IRQ, 32'hF);
     reg_write(REG_CTRL, 32'h2);
     wait_status(32'h1 << ST_FLUSH_CLEAR, 32'h1 << ST_FLUSH_CLEAR, 200.0, "clear running");
     #60;
+    if ($realtime - refab_ns > 150.0 * period_hi_ns) begin
+      fail($sformatf("the reset came %0.1f ns after the REFab, when little of its tRFCab was left",
+                     $realtime - refab_ns));
+    end
     assert_rst_n();
     wait_hclk(20);
     reset_shadows();
