@@ -44,12 +44,13 @@ def lanes(directory):
 
 # SPARES
 # Both spares of every PC stand in for lane 0, so each spare must carry lane 0 and nothing else. Lane 0
-# is stuck under them, and a stuck lane of its own fails every read of each PC.
+# is stuck under them, and a stuck lane of its own fails every read of each PC. Each bank changes its row
+# right after a write and a read of its last column, so its PRE waits for tWR with a RD in between.
 def spares(directory):
     run = Run(directory, "sweep")
     repairs = {pc: ref.Repair(True, 0, True, 0) for pc in range(ref.PCS)}
     faults = {pc: ref.Faults(1 | 1 << (8 + pc), (pc % 2) | (pc % 2) << (8 + pc)) for pc in range(ref.PCS)}
-    area = ref.AddressRange(bg_last=3, ba_first=1, ba_last=1, row_first=0x4444, row_last=0x4444)
+    area = ref.AddressRange(bg_last=3, ba_first=1, ba_last=1, row_first=0x4444, row_last=0x4445, col_last=15)
     program = [ref.elem(BGI, 0, write_op(ref.PAT_WALKING), read_op(ref.PAT_WALKING)),
                ref.elem(BGI, 0, write_op(ref.PAT_ADDRESS, True), read_op(ref.PAT_ADDRESS, True)),
                ref.end()]
