@@ -1015,7 +1015,7 @@ module sabaean_hte_sweep_tb;
   // Idle ticks must give one REFpb each in every PC, and in traffic no bank may be refreshed twice
   // before every bank of the group has had its refresh. In all-bank mode a REFab is owed after as many
   // ticks as the group has banks.
-  localparam int REFRESH_INTERVAL = 80;
+  localparam int REFRESH_INTERVAL = 61;
   localparam int IDLE_TICKS = 24;
   localparam int ALL_BANK_TICKS = BANK_TIMERS + BANK_TIMERS / 4;
 
@@ -1051,7 +1051,12 @@ module sabaean_hte_sweep_tb;
     end
 
     // Ticks that fall due while the step drains are sent after it, so over the whole run every PC
-    // still owes exactly one REFpb a tick, less at most the postpone limit.
+    // still owes exactly one REFpb a tick, less at most the postpone limit. The step writes and then
+    // reads, so tRTW near the top of its range costs it nothing, but it holds the partitions from
+    // draining for about 500 cycles after the last RD. More than eight ticks fall due in that time.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_write(channel_register(channel, CFG_TIMING_HI + T_RTW), 32'd511);
+    end
     watch_rounds = 1'b1;
     clear_bitmaps();
     run_case("sweep", "refresh", 0, 32'h0, 20000.0);
