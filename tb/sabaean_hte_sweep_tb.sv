@@ -452,17 +452,10 @@ module sabaean_hte_sweep_tb;
   // Both PCs of a channel share its configuration and take the same stream words and ticks in the
   // same cycles, so they must issue the same commands in the same cycles. Write data is left out,
   // because each PC has its own repair entries.
-  localparam int DFI_COMMANDS_W = 3 + DFI_ROW_CMD_W + DFI_COL_CMD_W;
-
   logic lockstep_clock;
   logic [CHANNELS-1:0] lockstep_reported = '0;
 
   assign lockstep_clock = active_bin[0] ? clk_lo : clk_hi;
-
-  function automatic logic [DFI_COMMANDS_W-1:0] dfi_commands(int pc);
-    return {row_valid[pc], row_valid[pc] ? row_cmd[pc] : DFI_ROW_CMD_W'(0), col_valid[pc],
-            col_valid[pc] ? col_cmd[pc] : DFI_COL_CMD_W'(0), wrdata_en[pc]};
-  endfunction
 
   function automatic string dfi_text(int pc);
     return $sformatf("row %0d 0x%06h, column %0d 0x%04h, write data %0d", row_valid[pc], row_cmd[pc],
@@ -472,12 +465,14 @@ module sabaean_hte_sweep_tb;
   always @(negedge lockstep_clock) begin
     int even;
     int odd;
-    if (checking && rst_n === 1'b1) begin
+    if (checking && rst_n === 1'b1 && (row_valid != '0 || col_valid != '0 || wrdata_en != '0)) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
         even = 2 * channel;
         odd = even + 1;
         if (!lockstep_reported[channel] && shadow_pc_mask[even] == shadow_pc_mask[odd]
-            && dfi_commands(even) !== dfi_commands(odd)) begin
+            && (row_valid[even] !== row_valid[odd] || col_valid[even] !== col_valid[odd]
+                || wrdata_en[even] !== wrdata_en[odd] || (row_valid[even] && row_cmd[even] !== row_cmd[odd])
+                || (col_valid[even] && col_cmd[even] !== col_cmd[odd]))) begin
           lockstep_reported[channel] = 1'b1;
           fail($sformatf("PC %0d left lockstep with PC %0d: %s against %s", odd, even, dfi_text(odd),
                          dfi_text(even)));
