@@ -60,10 +60,13 @@ sabaean_hte_ROUTED_SETUP_MARGIN = 20
 sabaean_hte_ROUTED_HOLD_MARGIN = 10
 # The second routed ECO times the top on parasitics extracted as sign-off extracts them
 # (tools/spef_extract.tcl, tools/spef_eco_stage.tcl): rounds of repair, each followed by a fresh extraction,
-# and the slack it aims for in ps (tools/README.rst, Second routed ECO).
+# and the slack it aims for in ps (tools/README.rst, Second routed ECO). Hold is mended by delay buffers
+# before the ends that miss, each worth about HOLD_STEP ps at the fast corner.
 sabaean_hte_SPEF_ECO_ROUNDS = 1
 sabaean_hte_SPEF_ECO_SETUP_MARGIN = 5
-sabaean_hte_SPEF_ECO_HOLD_MARGIN = 5
+sabaean_hte_SPEF_ECO_HOLD_MARGIN = 3
+sabaean_hte_SPEF_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+sabaean_hte_SPEF_ECO_HOLD_STEP = 10
 hte_channel_CTS_SCRIPTS = $(FLOW_DIR)/scripts/clock_mux.tcl
 sabaean_hte_CTS_SCRIPTS = $(FLOW_DIR)/sabaean_hte/clock_tree.tcl $(FLOW_DIR)/scripts/clock_mux.tcl
 
@@ -92,7 +95,8 @@ for round in $(shell seq 1 $($(1)_SPEF_ECO_ROUNDS)) check; do \
 	    > $($(1)_BUILD)/orfs/logs/asap7/$(1)/base/5_2_spef_$$round.log 2>&1 || exit 1; \
 	  $($(1)_ORFS) run RUN_SCRIPT=$(TOOLS_DIR)/spef_eco_stage.tcl RUN_LOG_NAME_STEM=5_2_spef_eco_$$round \
 	    ECO_SPEF=$($(1)_RESULTS)/5_2_route.spef ECO_REPAIR=$$([ $$round = check ] && echo 0 || echo 1) \
-	    ECO_SETUP_MARGIN=$($(1)_SPEF_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$($(1)_SPEF_ECO_HOLD_MARGIN) || exit 1; \
+	    ECO_SETUP_MARGIN=$($(1)_SPEF_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$($(1)_SPEF_ECO_HOLD_MARGIN) \
+	    ECO_HOLD_CELL=$($(1)_SPEF_ECO_HOLD_CELL) ECO_HOLD_STEP=$($(1)_SPEF_ECO_HOLD_STEP) || exit 1; \
 	done
 endef
 
@@ -181,7 +185,7 @@ $(BUILD_DIR)/$(1)/keys/route.key: FORCE
 	@$(STAMP) $$@ $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/modes.tcl $(TOOLS_DIR)/routed_eco.tcl \
 		$(TOOLS_DIR)/eco_stage.tcl "=$$($(1)_ROUTED_ECO)$$(if $$($(1)_ROUTED_SETUP_MARGIN), margin $$($(1)_ROUTED_SETUP_MARGIN))$$(if $$($(1)_ROUTED_HOLD_MARGIN), hold $$($(1)_ROUTED_HOLD_MARGIN))" \
 		$$(if $$($(1)_SPEF_ECO_ROUNDS),$(TOOLS_DIR)/def_stage.tcl $(TOOLS_DIR)/eco_modes.tcl $(TOOLS_DIR)/spef_extract.tcl $(TOOLS_DIR)/spef_eco_stage.tcl \
-		  "=spef rounds $$($(1)_SPEF_ECO_ROUNDS) setup $$($(1)_SPEF_ECO_SETUP_MARGIN) hold $$($(1)_SPEF_ECO_HOLD_MARGIN)") \
+		  "=spef rounds $$($(1)_SPEF_ECO_ROUNDS) setup $$($(1)_SPEF_ECO_SETUP_MARGIN) hold $$($(1)_SPEF_ECO_HOLD_MARGIN) $$($(1)_SPEF_ECO_HOLD_CELL) $$($(1)_SPEF_ECO_HOLD_STEP)") \
 		$$($(1)_ROUTE_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/global_route.done: $(BUILD_DIR)/$(1)/cts.done $(BUILD_DIR)/$(1)/keys/route.key
