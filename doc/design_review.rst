@@ -228,30 +228,35 @@ The top's code that no run reaches is 54 lines in 37 branches:
   local-register arm of one slave state (``hte_ahb_slave.sv:117``).
 
 The partition's own configuration (``signoff/hte_channel.toml``) runs the same
-two benches through the top and measures the partition's RTL, at commit
-698c528:
+two benches through the top and measures the partition's RTL. Coverage comes
+from commit 698c528; the mutants from ``signoff run signoff/hte_channel.toml
+--only lock,design,bench,mutants`` on the benches of 54ab660, which hold the
+two PCs of each channel to the same DFI commands in the same cycles:
 
 ============================ ========== =================== =====================
 check                        bar        sign-off bench      with the sweep bench
 ============================ ========== =================== =====================
 lines                        90%        98.4%               100% (868 of 868)
 branches                     90%        96.0%               98.5% (319 of 324)
-mutants over all modules     26 of 30   24                  26
-mutants in control logic     14 of 20   12                  13 (2 more proved
+mutants over all modules     26 of 30   25                  27
+mutants in control logic     14 of 20   14                  15 (2 more proved
                                                             equivalent)
 ============================ ========== =================== =====================
 
 The partition's five uncovered branches are the activation count at its
 maximum, RAAIMT of 0, the round wrap after an early REFpb and the REFab count
-at its limits, as at the top. Its control mutants miss the bar by one, which
-stands in ``signoff/pending``. The seven survivors are three that drop the
-synchronized reset from ``compare_valid``, ``act_count`` and ``ccd_l_count``,
-the reset value of ``wtr_l_count``, the PREA term of the queued commands that
-a REFpb avoids, the REFab count at its limit of 3, and ``issued_pre`` stuck
-at 0. Four of the 30 survive over all modules: ``second_used`` held low, the
-scan leg of the clock mux's clk_lo trunk enable (no bench enters scan shift),
-a write address bit of the tFAW history and bit 6 of the tWTR_L load. The
-sweep bench's lanes run sets tWTR_L to 70 cycles and still does not show the
-last one.
+at its limits, as at the top. Both mutant bars are met, the control bar by the
+sign-off bench alone exactly. Over all modules the sign-off bench alone
+catches 25, one short of the bar, which is what would bind at a release. Before the lockstep check the control mutants
+missed the bar by one (13 of 20, runs r14 and r16).
+
+The five control survivors are two that drop the synchronized reset from
+``compare_valid`` and ``ccd_l_count``, the reset value of ``wtr_l_count``,
+bit 0 of the REFab count inverted (``pc_refresh.sv:202``) and ``issued_pre``
+stuck at 0 (``pc_scheduler.sv:99``). Three of the 30 survive over all
+modules: the scan leg of the clock mux's clk_lo trunk enable (no bench enters
+scan shift), a write address bit of the tFAW history and bit 6 of the tWTR_L
+load. The sweep bench's lanes run sets tWTR_L to 70 cycles and still does not
+show the last one.
 
 No code is excluded from coverage.
