@@ -103,6 +103,19 @@ reason = "the top mux's legs take the bin into two-stage synchronizers, gated by
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_clk_mux.hi_select", "u_clk_mux.lo_select"]
+to = ["u_clk_mux.hi_stage1", "u_clk_mux.lo_stage1"]
+gated_by = ["u_bin_ctrl.bin"]
+reason = "each leg of the top mux takes the other leg's state into its two-stage synchronizer, gated by the bin, as in the partition's mux"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk_mux.lo_select"]
+to = ["u_clk_mux.sel_ack"]
+reason = "sel_ack retimes the clk_lo leg's state onto clk_hi for the bin control, which takes it into a two-stage synchronizer on hclk (u_bin_ctrl.u_sel_ack_sync); nothing else reads it"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_bin_ctrl.hold", "u_bin_ctrl.root_enable", "u_bin_ctrl.bin", "u_bridge.request", "u_bridge.acknowledge", "u_bridge.blocked", "u_bridge.u_blocked_sync.sync_stage2", "u_ch*.clk_sel_ack", "u_clk_mux.sel_ack", "u_root_hi.u_enable_sync.sync_stage2", "u_root_lo.u_enable_sync.sync_stage2", "u_core.u_step.status", "u_core.u_step.drained", "u_core.u_step.step_done_toggle", "u_core.u_step.clear_done_toggle", "u_core.u_step.refused_toggle"]
 reason = "levels and toggles of the bin control, the bridge handshake and the step status each enter a two-stage synchronizer on the receiving clock"
 
@@ -115,11 +128,6 @@ reason = "the bridge holds the request's address and data stable from before its
 scheme = "qualified"
 from = ["u_bridge.response_rdata", "u_bridge.response_error"]
 reason = "the channel side holds the answer stable from before the acknowledgement toggles, and the hclk side takes it when the synchronized acknowledgement changes"
-
-[[crossing]]
-scheme = "static"
-from = ["u_ch*.cfg_rdata[15]", "u_ch*.cfg_rdata[16]", "u_ch*.cfg_rdata[17]", "u_ch*.cfg_rdata[18]", "u_ch*.cfg_rdata[19]", "u_ch*.cfg_rdata[20]", "u_ch*.cfg_rdata[21]", "u_ch*.cfg_rdata[22]", "u_ch*.cfg_rdata[23]", "u_ch*.cfg_rdata[24]", "u_ch*.cfg_rdata[25]", "u_ch*.cfg_rdata[26]", "u_ch*.cfg_rdata[27]", "u_ch*.cfg_rdata[28]", "u_ch*.cfg_rdata[29]", "u_ch*.cfg_rdata[30]", "u_ch*.cfg_rdata[31]"]
-reason = "reserved configuration bits that every partition ties to zero"
 
 # STRUCTURE
 [[allow]]
