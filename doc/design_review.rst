@@ -130,17 +130,19 @@ Sign-off measures coverage and mutants on both benches of the top: the
 sign-off bench (``tb/sabaean_hte_tb.sv``, twelve runs) and the sweep bench
 (``tb/sabaean_hte_sweep_tb.sv``, an extra bench of four runs). The sweep bench
 counts for both checks but not at a release, so the figures of the sign-off
-bench alone are given too. The figures below come from ``signoff run
+bench alone are given too. Coverage comes from ``signoff run
 signoff/sabaean_hte.toml --only lock,design,bench,coverage,mutants`` at commits
-c40c486 and 698c528, which gave the same figures.
+c40c486 and 698c528, which gave the same figures (the top's whole run of r17
+passed coverage again, with 96.7% and 93.9% from the sign-off bench alone);
+the mutants from run r17 on the lockstep benches of 54ab660.
 
 ============================ ========== =================== =====================
 check                        bar        sign-off bench      with the sweep bench
 ============================ ========== =================== =====================
 lines                        90%        96.6%               97.4% (2008 of 2062)
 branches                     90%        93.8%               95.8% (850 of 887)
-mutants over all modules     26 of 30   16                  25
-mutants in control logic     14 of 20   14                  16
+mutants over all modules     26 of 30   16                  26
+mutants in control logic     14 of 20   13                  16
 ============================ ========== =================== =====================
 
 The mutants showed that the sign-off bench reads the bitmaps of one to six
@@ -167,37 +169,41 @@ at most 32 bitmap addresses are open at once against 44 entries. A disabled
 hold at one hub or one partition is therefore seen only as PCs that leave
 step.
 
-Five mutants of the 30 survive, so the bar of 26 is missed by one and the
-miss stands in ``signoff/pending``. The equivalence proof that sign-off runs
-on survivors was killed (Yosys exit -9) in two of three runs and decided none
-within its minute in the third, so none was replaced.
+On the lockstep benches of 54ab660, which hold the two PCs of each channel to
+the same DFI commands in the same cycles, ``signoff run
+signoff/sabaean_hte.toml --only slack,mutants`` (run r17) caught 26 of the 30
+mutants over all modules (16 by the sign-off bench alone) and 16 of the 20 in
+control logic (13 by the sign-off bench alone), so both bars are met; at a
+release, where the sign-off bench alone counts, both would be missed. The
+equivalence proof of survivors was not tried: sign-off found the design too
+large. On the earlier benches five of the 30 had survived, one short of the
+bar. The four survivors over all modules:
 
-- ``pc_bank_timers.sv:65``, the decrement in a bank's tRTP count after a RD
-  at ``u_ch6.g_pc[1]``. A PRE after back-to-back reads of one bank issues a
-  cycle later, which no timing rule forbids.
 - ``gen_row_planner.sv:272``, a bit of ``emit_open_last`` forced in the
   cycles of a reset or clear only. The register is loaded again before it is
   used, so we expect no output to change.
+- ``bmp_merge.sv:166``, bit 4 of a merge entry's lanes dropped from the
+  eviction word at hub 2, PC 2; not analysed yet.
 - ``pc_recovery.sv:45``, recovery at ``u_ch3.g_pc[1]`` ends a cycle early.
   Every read issued before the reset has returned by then.
-- ``gen_engine.sv:405``, the previous maintenance request of PC 11 read as
+- ``gen_engine.sv:425``, the previous maintenance request of PC 11 read as
   low. The request falls in the cycle after its acknowledge, so the edge
   detector sees the same edges.
-- ``hte_refresh_timer.sv:64``, a bit of the deferred tick count inverted. We
-  found no run in which it changes the ticks. The refresh run counts every
-  tick over idle time and a whole step, and still passes.
 
-Four of the 20 control mutants survive, within the bar of 14 caught:
+The four control survivors:
 
 - ``row_target[24]`` inverted in the RFMpb reset of the activation count at
   ``u_ch6.g_pc[0]``. Timer set 24 is a SID 1 bank, and no run sends RFMpb
   to SID 1.
+- ``bitmap_write`` of hub 3 stuck at 0 (``hte_col_hub.sv:244``); not
+  analysed yet.
 - ``run_tail`` held at 3 at ``u_ch7``, so that partition's trunk clock never
   stops while idle. Only power shows it.
 - bit 2 of ``cols_issued`` at ``u_ch3.g_pc[0]``, the count that a PREA
   compares with its mark. No run showed a PREA out of place.
-- ``second_used`` forced at ``u_ch3.g_pc[0]``, which only stops a bank from
-  being refreshed ahead of its turn.
+
+The two survivors not analysed yet are open weaknesses of the benches, since
+each sits on a bitmap path that the benches are meant to check.
 
 The top's code that no run reaches is 54 lines in 37 branches:
 
