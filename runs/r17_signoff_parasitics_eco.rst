@@ -171,10 +171,31 @@ func_hi, SS         +6.9 ps           +34.1 ps
 func_hi, TT         +185.0 ps         +21.0 ps
 func_hi, FF         +253.9 ps         +4.1 ps
 func_lo, SS         +185.9 ps         +36.0 ps
+func_lo, TT         +373.6 ps         +22.2 ps
+func_lo, FF         +449.6 ps         +4.1 ps
+scan_shift, SS      +185.9 ps         +19.2 ps
+scan_shift, TT      +373.6 ps         +10.6 ps
+scan_shift, FF      +463.8 ps         +3.1 ps
 =================== ================= =================
 
-The setup miss of r16 (-13.5 ps on ``u_regs.addr`` to ``bus_rdata``) and the
-func_hi hold miss at FF (-3.4 ps on 1,003 DFI read data inputs) are mended.
-The worst setup end is now a partition output into a hub register, and the
-worst hold end at FF an SRAM input.
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3022 s
+           note: all: 53.3% by the design's own bench alone, which is what binds at a release
+           note: control: 65.0% by the design's own bench alone, which is what binds at a release
+   FAIL  slack        72 of 75 items passed, 4842 s
+           fail pending/setup/func_hi/SS: nothing fails under the pending row sabaean_hte:slack:setup/func_hi/SS: remove the row
+           fail pending/hold/func_hi/FF: nothing fails under the pending row sabaean_hte:slack:hold/func_hi/FF: remove the row
+           fail pending/hold/scan_shift/FF: nothing fails under the pending row sabaean_hte:slack:hold/scan_shift/FF: remove the row
+
+Every slack item passes; the three failures are the pending rows of r16's
+misses, which are now removed. The setup miss of r16 (-13.5 ps on
+``u_regs.addr`` to ``bus_rdata``), the func_hi hold miss at FF (-3.4 ps on
+1,003 DFI read data inputs) and the scan_shift hold miss at FF (-3.8 ps on
+partition fail outputs into the hubs) are mended. The worst setup end is now
+a partition output into a hub register, and the worst hold ends at FF an SRAM
+input and a partition output into a hub register. Mutants: 26 of 30 over all
+modules and 16 of 20 in control logic (the sign-off bench alone 16 and 13);
+the design review lists the survivors. Paths that touch the SRAMs rest on
+their typical-only view and are estimates.
 
