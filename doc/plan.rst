@@ -513,6 +513,16 @@ register block (top sign-off timing of r14). From here an RTL change needs a
 reason from a timing or sign-off report, a design review finding or a failing
 test, and its commit names that reason.
 
+Changes after the freeze:
+
+- The partition's simulation checks (the fail record's timing in the data
+  path, the read tracker's overflow and command checks) start with the first
+  reset that they see, as the merge buffer's checks already did. The reason is
+  the top's gate-level sign-off runs, which simulate the partitions from their
+  RTL from a random start and stopped on these checks before the reset had
+  reached the partitions. Synthesis does not read the checks: the partition's
+  netlist is unchanged byte for byte, and so is its layout.
+
 Measured sizes
 --------------
 

@@ -293,7 +293,20 @@ module pc_datapath import hte_pkg::*; (
 
   assign read_busy = ~tracker_empty | compare_valid | flag_valid | fail_valid;
 
+  // CHECKS
+`ifndef SYNTHESIS
+  // The registers power up unknown and the reset reaches them some cycles after rst_n, so the checks start
+  // with the first reset that they see.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A fail record leaves three cycles after its read data was registered
-  assert property (@(posedge clk) disable iff (rst) fail_valid |-> $past(pop, 3));
+  a_fail_timing: assert property (@(posedge clk) disable iff (rst || !checks_on) fail_valid |-> $past(pop, 3));
+`endif
 
 endmodule

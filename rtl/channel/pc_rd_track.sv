@@ -145,12 +145,24 @@ module pc_rd_track import hte_pkg::*; (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The registers power up unknown and the reset reaches them some cycles after rst_n, so the checks start
+  // with the first reset that they see.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // An overflow would pair every later read with the wrong tag
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(push && !pop && count == COUNT_W'(DEPTH)));
       assert (!push || push_command.op == COL_RD);
     end
   end
+`endif
 
 endmodule
