@@ -145,13 +145,15 @@ $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/keys/synth.key
 	done
 	touch $$@
 
-$(BUILD_DIR)/$(1)/keys/floorplan.key: FORCE
-	@$(STAMP) $$@ $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/pdn.tcl \
+# The floorplan and every later stage follow the synthesized netlist's content, so that an RTL edit which
+# synthesis does not see (a simulation check) leaves the layout as it is.
+$(BUILD_DIR)/$(1)/keys/floorplan.key: FORCE | $(BUILD_DIR)/$(1)/synth.done
+	@$(STAMP) $$@ $$($(1)_BUILD)/synth/$(1).v $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/pdn.tcl \
 		$(FLOW_DIR)/scripts/post_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/regions.tcl \
 		$(FLOW_DIR)/scripts/check_floorplan.tcl $$($(1)_FLOORPLAN_INPUTS) \
 		"=$(FLOW_DONT_USE)" "=$(SCAN_EXCLUDE)"
 
-$(BUILD_DIR)/$(1)/floorplan.done: $(BUILD_DIR)/$(1)/synth.done $(BUILD_DIR)/$(1)/keys/floorplan.key
+$(BUILD_DIR)/$(1)/floorplan.done: $(BUILD_DIR)/$(1)/keys/floorplan.key | $(BUILD_DIR)/$(1)/synth.done
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --level $(1) --netlist $$($(1)_BUILD)/synth/$(1).v \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $$($(1)_LEFS) --scan-exclude $(SCAN_EXCLUDE) \
 		--out $$($(1)_BUILD)/floorplan $$($(1)_FLOORPLAN_ARGS)
