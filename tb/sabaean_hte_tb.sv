@@ -956,6 +956,56 @@ module sabaean_hte_tb;
     check_step(1'b0);
   endtask
 
+  // HOST WORDS
+  // One PC of every column hub, each at another of the hub's four places, gets a word of its own over
+  // the register port. The upper half keeps lanes 39 to 32 only, and a write of one half leaves the other.
+  localparam int HOST_PCS [4] = '{0, 3, 12, 15};
+  localparam int HOST_WORD = 8'hB4;
+
+  function automatic logic [39:0] host_pattern(int pc, int version);
+    return 40'hC5_3A96_E10F ^ {5{8'(16 * version + pc)}};
+  endfunction
+
+  task automatic write_host_words();
+    logic [39:0] first;
+    logic [39:0] second;
+    int pc;
+    for (int index = 0; index < 4; index++) begin
+      pc = HOST_PCS[index];
+      first = host_pattern(pc, 0);
+      reg_write(bitmap_register(pc, HOST_WORD, 0), first[31:0]);
+      reg_write(bitmap_register(pc, HOST_WORD, 1), {24'hFF_FFFF, first[39:32]});
+    end
+    for (int index = 0; index < 4; index++) begin
+      pc = HOST_PCS[index];
+      first = host_pattern(pc, 0);
+      second = host_pattern(pc, 1);
+      expect_read(bitmap_register(pc, HOST_WORD, 0), 32'hFFFF_FFFF, first[31:0],
+                  $sformatf("bitmap %0d word written over the bus", pc));
+      expect_read(bitmap_register(pc, HOST_WORD, 1), 32'hFFFF_FFFF, 32'(first[39:32]),
+                  $sformatf("bitmap %0d upper half written over the bus", pc));
+      reg_write(bitmap_register(pc, HOST_WORD, 0), second[31:0]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      pc = HOST_PCS[index];
+      first = host_pattern(pc, 0);
+      second = host_pattern(pc, 1);
+      expect_read(bitmap_register(pc, HOST_WORD, 1), 32'hFFFF_FFFF, 32'(first[39:32]),
+                  $sformatf("bitmap %0d upper half after a write of the lower half", pc));
+      expect_read(bitmap_register(pc, HOST_WORD, 0), 32'hFFFF_FFFF, second[31:0],
+                  $sformatf("bitmap %0d word written again over the bus", pc));
+    end
+  endtask
+
+  task automatic check_host_words_cleared();
+    for (int index = 0; index < 4; index++) begin
+      for (int half = 0; half < 2; half++) begin
+        expect_read(bitmap_register(HOST_PCS[index], HOST_WORD, half), 32'hFFFF_FFFF, 32'h0,
+                    $sformatf("bitmap %0d word written over the bus, after a clear", HOST_PCS[index]));
+      end
+    end
+  endtask
+
   // RUN: CLEAR
   task automatic run_clear();
     logic [31:0] value;
@@ -972,11 +1022,13 @@ module sabaean_hte_tb;
     expect_error(1'b1, bitmap_register(3, 0, 0), 3'd2, IMMEDIATE_WAIT, "bitmap write during a step");
     wait_step_done(10000.0);
     check_step(1'b0);
+    write_host_words();
 
     reg_write(REG_IRQ, 32'hF);
     reg_write(REG_CTRL, 32'h2);
     expect_error(1'b0, bitmap_register(3, 9 << 2, 0), 3'd2, IMMEDIATE_WAIT, "bitmap read during a clear");
     wait_irq(IRQ_CLEAR_DONE, 20000.0, "bitmap clear");
+    check_host_words_cleared();
     run_case("clear", "clean", 0, 32'h0, 10000.0);
     check_step(1'b0);
   endtask
