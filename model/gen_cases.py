@@ -51,7 +51,7 @@ class Run:
 
     # Only registers that differ from the run's earlier steps are written, to keep the bench short.
     def step(self, name, program, ranges, pc_mask=0xFFFF, repair=None, faults=None, bitmap_pcs=None,
-             extra_words=(), max_words=8, registers=()):
+             extra_words=(), max_words=8, registers=(), check_words=None):
         repair = repair or {}
         ranges = list(ranges)
         setup = [address << 32 | value for address, value in registers]
@@ -76,6 +76,10 @@ class Run:
         checks = []
         read_words = sorted({column.bitmap_address for column in result.columns if column.op == ref.COL_RD})
         for pc in enabled if bitmap_pcs is None else bitmap_pcs:
+            if check_words is not None:
+                for word in check_words[pc]:
+                    checks.append(pc << 48 | word << 40 | self.engine.bitmap[pc].get(word, 0))
+                continue
             failing = sorted(self.engine.bitmap[pc])
             failing = failing[::max(1, len(failing) // max_words)]
             clean = sorted((set(read_words) | set(extra_words)) - set(failing))

@@ -55,6 +55,73 @@ def spares(directory):
                ref.elem(BGI, 0, write_op(ref.PAT_ADDRESS, True), read_op(ref.PAT_ADDRESS, True)),
                ref.end()]
     run.step("spares", program, [area], repair=repairs, faults=faults, max_words=1)
+    pairs(run, repairs)
+
+
+# PAIRS
+# Every address is read twice in consecutive cycles, so the second record merges into the entry of the
+# first as that entry leaves the merge buffer. Every lane is stuck, and each read of a pair fails on the
+# lanes where its pattern differs from the stuck value, so the two reads of a pair fail complementary
+# lanes. The first two elements read solid inverted and then walking ones, the last two the same reads
+# in the other order. Each pair takes one entry, and the 64 pairs of each order pass all 44 entries of
+# every buffer, so every entry evicts every lane once from its own flags and once from a record that
+# merges as it leaves. The words that show this are read back at PC 3 in the south row and at PC 12 in
+# the north row.
+T_CCD_L = 7
+MERGE_ENTRIES = 44
+PAIR_COLUMN = 7
+PAIR_ROWS = (0x6000, 0x4000, 0x2000, 0x0000)
+PAIR_CHECKED_PCS = (3, 12)
+
+
+# Each lane sticks at its solid inverted value, except eight DQ lanes that walking ones never sets,
+# which stick at the opposite value. Those eight fail in the solid read and the rest in the walking read.
+def pair_faults(pc, repair):
+    solid = ref.write_burst(ref.Column(ref.COL_RD, 0, 0, PAIR_ROWS[0], PAIR_COLUMN, ref.PAT_SOLID, True, 0),
+                            repair)
+    value = 0
+    for lane in range(ref.LANES):
+        if ref.lane_bits(solid, lane) == 0xFF and lane not in range(4 + pc, 12 + pc):
+            value |= 1 << lane
+    return ref.Faults(ref.ALL_LANES, value)
+
+
+def pairs(run, repairs):
+    solid = read_op(ref.PAT_SOLID, True)
+    walking = read_op(ref.PAT_WALKING)
+    ranges = [ref.AddressRange(sid_last=1, row_first=row, row_last=row, col_first=PAIR_COLUMN, col_last=PAIR_COLUMN)
+              for row in PAIR_ROWS]
+    program = [ref.elem(BGI, 0, solid, walking), ref.elem(BGI, 1, solid, walking),
+               ref.elem(BGI, 2, walking, solid), ref.elem(BGI, 3, walking, solid), ref.end()]
+    faults = {pc: pair_faults(pc, repairs[pc]) for pc in range(ref.PCS)}
+
+    # The first pairs of each order take every entry once, and only their words are read back.
+    pair_words = [ref.bitmap_address(sid, bank, row) for address_range in ranges
+                  for sid, bank, row, _ in ref.addresses(address_range, BGI, False)]
+    half = len(pair_words) // 2
+    checked = pair_words[:MERGE_ENTRIES] + pair_words[half:half + MERGE_ENTRIES]
+    registers = [(gen_cases.REG_CHANNEL + 0x400 * channel + 4 * T_CCD_L, 1) for channel in range(ref.PCS // 2)]
+    result = run.step("pairs", program, ranges, repair=repairs, faults=faults, bitmap_pcs=PAIR_CHECKED_PCS,
+                      check_words={pc: checked for pc in PAIR_CHECKED_PCS}, registers=registers)
+
+    # Both reads of every pair fail on complementary lanes, each pair has a word of its own, and the
+    # checked words show every entry evicting every lane both ways.
+    for pc in range(ref.PCS):
+        records = [record for record in result.records if record.pc == pc]
+        if len(records) != 2 * len(pair_words):
+            raise ValueError(f"PC {pc} has a read of the pairs step that passes")
+        kept = [0] * MERGE_ENTRIES
+        merged = [0] * MERGE_ENTRIES
+        for index, (leading, trailing) in enumerate(zip(records[0::2], records[1::2])):
+            if leading.address != pair_words[index] or trailing.address != pair_words[index]:
+                raise ValueError(f"PC {pc} pair {index} is not read at word {pair_words[index]:#04x}")
+            if leading.lanes & trailing.lanes or leading.lanes | trailing.lanes != ref.ALL_LANES:
+                raise ValueError(f"PC {pc} fails lanes {leading.lanes:010x} and {trailing.lanes:010x} in a pair")
+            if pair_words[index] in checked:
+                kept[index % MERGE_ENTRIES] |= leading.lanes
+                merged[index % MERGE_ENTRIES] |= trailing.lanes
+        if len(set(pair_words)) != len(pair_words) or kept != merged or merged != [ref.ALL_LANES] * MERGE_ENTRIES:
+            raise ValueError(f"PC {pc} has an entry whose checked words miss a lane")
 
 
 # HOLD

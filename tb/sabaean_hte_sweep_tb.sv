@@ -911,7 +911,9 @@ module sabaean_hte_sweep_tb;
   // the upper bits of their counters. rst_n then cuts a clear short soon after a long REFab, and
   // the clear after the next step must still empty every word. Every failing word of both steps lies
   // below the point where the reset cuts the first clear. The second step has both spares of every
-  // PC on lane 0.
+  // PC on lane 0. The last step reads every address twice in consecutive cycles, and the two reads
+  // fail complementary lanes, so every entry of every merge buffer evicts each lane once from its own
+  // flags and once from a record that merges as the entry leaves.
   task automatic run_lanes();
     int unsigned refabs_before [PCS];
     real refab_ns;
@@ -954,6 +956,9 @@ module sabaean_hte_sweep_tb;
     check_step(1'b0);
     clear_bitmaps();
     check_bitmap_cleared();
+
+    run_case("sweep", "pairs", 0, 32'h0, 20000.0);
+    check_step(1'b0);
   endtask
 
   // RUN: HOLD
