@@ -156,7 +156,11 @@ was written for these cases:
   partition must refuse with ERRORS set and no command at the port.
 - ``lanes``: both spares of every PC in use and fails in all sixteen bitmaps,
   a clear cut short by ``rst_n`` and then both spares of every PC on lane 0.
-  The clear after that step must leave every checked word zero.
+  The clear after that step must leave every checked word zero. A last step
+  reads each address twice in consecutive cycles with the two reads failing
+  complementary lanes, so every entry of every merge buffer evicts each lane
+  both from its own flags and from a record that merges as it leaves. The
+  words that show this are read back at PCs 3 and 12.
 - ``hold``: every read fails while the addresses rotate over 32 banks, so
   the merge buffers reach their high-water mark. All sixteen PCs must read in
   exactly the same cycles, and STATUS read during the flush must show the step
@@ -183,7 +187,8 @@ bar. The four survivors over all modules:
   cycles of a reset or clear only. The register is loaded again before it is
   used, so we expect no output to change.
 - ``bmp_merge.sv:166``, bit 4 of a merge entry's lanes dropped from the
-  eviction word at hub 2, PC 2; not analysed yet.
+  eviction word at hub 2, PC 2 (PC 12). No checked word of PC 12 held lane 4
+  in any run. The last step of the sweep bench's ``lanes`` run now covers it.
 - ``pc_recovery.sv:45``, recovery at ``u_ch3.g_pc[1]`` ends a cycle early.
   Every read issued before the reset has returned by then.
 - ``gen_engine.sv:425``, the previous maintenance request of PC 11 read as
@@ -195,15 +200,20 @@ The four control survivors:
 - ``row_target[24]`` inverted in the RFMpb reset of the activation count at
   ``u_ch6.g_pc[0]``. Timer set 24 is a SID 1 bank, and no run sends RFMpb
   to SID 1.
-- ``bitmap_write`` of hub 3 stuck at 0 (``hte_col_hub.sv:244``); not
-  analysed yet.
+- ``bitmap_write`` of hub 3 stuck at 0 (``hte_col_hub.sv:244``). The only
+  bitmap write in any run was the one refused during a step. The ``clear``
+  run now writes a word at PCs 0, 3, 12 and 15, one in each hub, reads it
+  back and checks that the clear empties it.
 - ``run_tail`` held at 3 at ``u_ch7``, so that partition's trunk clock never
   stops while idle. Only power shows it.
 - bit 2 of ``cols_issued`` at ``u_ch3.g_pc[0]``, the count that a PREA
   compares with its mark. No run showed a PREA out of place.
 
-The two survivors not analysed yet are open weaknesses of the benches, since
-each sits on a bitmap path that the benches are meant to check.
+For both bitmap survivors a copy of the design with the fault put in by hand
+fails the new checks: the ``lanes`` run with bit 4 dropped at one entry of
+PC 12 (entries 0, 8, 21, 29 and 43, from the entry's flags or from the merging
+record) and the ``clear`` run with ``bitmap_write`` of hub 3 held low. The
+mutants have not been drawn again on these benches.
 
 The top's code that no run reaches is 54 lines in 37 branches:
 
