@@ -134,15 +134,15 @@ bench alone are given too. Coverage comes from ``signoff run
 signoff/sabaean_hte.toml --only lock,design,bench,coverage,mutants`` at commits
 c40c486 and 698c528, which gave the same figures (the top's whole run of r17
 passed coverage again, with 96.7% and 93.9% from the sign-off bench alone);
-the mutants from run r17 on the lockstep benches of 54ab660.
+the mutants from the top's whole run of r18, on the benches of edc9b3b.
 
 ============================ ========== =================== =====================
 check                        bar        sign-off bench      with the sweep bench
 ============================ ========== =================== =====================
 lines                        90%        96.6%               97.4% (2008 of 2062)
 branches                     90%        93.8%               95.8% (850 of 887)
-mutants over all modules     26 of 30   16                  26
-mutants in control logic     14 of 20   13                  16
+mutants over all modules     26 of 30   16                  27
+mutants in control logic     14 of 20   14                  17
 ============================ ========== =================== =====================
 
 The mutants showed that the sign-off bench reads the bitmaps of one to six
@@ -177,18 +177,22 @@ On the lockstep benches of 54ab660, which hold the two PCs of each channel to
 the same DFI commands in the same cycles, ``signoff run
 signoff/sabaean_hte.toml --only slack,mutants`` (run r17) caught 26 of the 30
 mutants over all modules (16 by the sign-off bench alone) and 16 of the 20 in
-control logic (13 by the sign-off bench alone), so both bars are met; at a
-release, where the sign-off bench alone counts, both would be missed. The
-equivalence proof of survivors was not tried: sign-off found the design too
-large. On the earlier benches five of the 30 had survived, one short of the
-bar. The four survivors over all modules:
+control logic (13 by the sign-off bench alone). The top's whole run of r18
+drew the same mutants on the benches with the bitmap checks below and caught
+27 and 17 (16 and 14 by the sign-off bench alone), so both bars are met, and
+at a release, where the sign-off bench alone counts, the control bar is met
+and the one over all modules is missed. The equivalence proof of survivors
+was not tried: sign-off's Yosys had not finished within its time-out. On the
+earlier benches five of the 30 had survived, one short of the bar. The
+survivors of r17 over all modules:
 
 - ``gen_row_planner.sv:272``, a bit of ``emit_open_last`` forced in the
   cycles of a reset or clear only. The register is loaded again before it is
   used, so we expect no output to change.
 - ``bmp_merge.sv:166``, bit 4 of a merge entry's lanes dropped from the
   eviction word at hub 2, PC 2 (PC 12). No checked word of PC 12 held lane 4
-  in any run. The last step of the sweep bench's ``lanes`` run now covers it.
+  in any run. The last step of the sweep bench's ``lanes`` run now catches
+  it (r18: ``bitmap 12 word 0x47 is 0xffffffffef``).
 - ``pc_recovery.sv:45``, recovery at ``u_ch3.g_pc[1]`` ends a cycle early.
   Every read issued before the reset has returned by then.
 - ``gen_engine.sv:425``, the previous maintenance request of PC 11 read as
@@ -203,7 +207,7 @@ The four control survivors:
 - ``bitmap_write`` of hub 3 stuck at 0 (``hte_col_hub.sv:244``). The only
   bitmap write in any run was the one refused during a step. The ``clear``
   run now writes a word at PCs 0, 3, 12 and 15, one in each hub, reads it
-  back and checks that the clear empties it.
+  back and checks that the clear empties it, and catches the mutant (r18).
 - ``run_tail`` held at 3 at ``u_ch7``, so that partition's trunk clock never
   stops while idle. Only power shows it.
 - bit 2 of ``cols_issued`` at ``u_ch3.g_pc[0]``, the count that a PREA
@@ -213,7 +217,10 @@ For both bitmap survivors a copy of the design with the fault put in by hand
 fails the new checks: the ``lanes`` run with bit 4 dropped at one entry of
 PC 12 (entries 0, 8, 21, 29 and 43, from the entry's flags or from the merging
 record) and the ``clear`` run with ``bitmap_write`` of hub 3 held low. The
-mutants have not been drawn again on these benches.
+pairs step reads back its words at PCs 3 and 12 only, so a lane dropped at
+eviction in another PC's merge buffer would still pass, and the check that a
+write of one half leaves the other was seen to fail only together with the
+stuck write.
 
 The top's code that no run reaches is 54 lines in 37 branches:
 
