@@ -93,16 +93,16 @@
     "instance": "dut.u_ch0",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+sweep=registers +test=idle",
       "+test=binswitch",
       "+test=rstn",
-      "+test=hresetn",
+      "+sweep=lanes +test=hresetn",
       "+test=stopfail",
       "+test=dense",
-      "+test=clear",
+      "+sweep=refresh +test=clear",
       "+test=repair",
       "+test=longstep",
-      "+test=lo",
+      "+sweep=hold +test=lo",
       "+test=meet"
     ]
   },

@@ -97,16 +97,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+sweep=registers +test=idle",
       "+test=binswitch",
       "+test=rstn",
-      "+test=hresetn",
+      "+sweep=lanes +test=hresetn",
       "+test=stopfail",
       "+test=dense",
-      "+test=clear",
+      "+sweep=refresh +test=clear",
       "+test=repair",
       "+test=longstep",
-      "+test=lo",
+      "+sweep=hold +test=lo",
       "+test=meet"
     ]
   },

@@ -175,25 +175,6 @@ what = "unread_input"
 names = ["cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no configuration register has a field above bit 14"
 
-# EXTRA BENCHES
-# The sweep bench covers what the sign-off bench checks at a few PCs only: every partition's
-# configuration registers, both spares and a cleared bitmap at every PC, the hold at every partition
-# and the refresh rate and round order. It counts for coverage and mutants, not at a release.
-[[extra_bench]]
-top = "sabaean_hte_sweep_tb"
-# The partition is tested where it stands, so the sweep bench also needs the top's RTL.
-files = ["rtl/common/hte_sram_256x64.sv", "rtl/top/bmp_fail_latch.sv", "rtl/top/bmp_merge.sv",
-         "rtl/top/bmp_pc.sv", "rtl/top/gen_credits.sv", "rtl/top/gen_engine.sv",
-         "rtl/top/gen_field_counter.sv", "rtl/top/gen_program.sv", "rtl/top/gen_row_planner.sv",
-         "rtl/top/gen_walker.sv", "rtl/top/hte_ahb_slave.sv", "rtl/top/hte_bin_ctrl.sv",
-         "rtl/top/hte_cdc_bridge.sv", "rtl/top/hte_chan_regs.sv", "rtl/top/hte_clk_root.sv",
-         "rtl/top/hte_col_hub.sv", "rtl/top/hte_ctrl_sync.sv", "rtl/top/hte_hclk_bypass.sv",
-         "rtl/top/hte_refresh_timer.sv", "rtl/top/hte_regs.sv", "rtl/top/hte_step_ctrl.sv",
-         "rtl/top/hte_top_core.sv", "rtl/top/sabaean_hte.sv", "tb/models/ICGx2_ASAP7_75t_R.sv",
-         "tb/models/fakeram_256x64.sv", "tb/hte_tb_pkg.sv", "tb/hte_ahb_master.sv", "tb/hte_stack_model.sv",
-         "tb/sabaean_hte_sweep_tb.sv"]
-plusargs = ["+test=registers", "+test=lanes", "+test=hold", "+test=refresh"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -135,16 +135,6 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave takes single and burst transfers alike, SEQ and NONSEQ alike (htrans[0]), and ignores the protection bits"
 
-# EXTRA BENCHES
-# The sweep bench covers what the sign-off bench checks at a few PCs only: every partition's
-# configuration registers, both spares and a cleared bitmap at every PC, the hold at every partition
-# and the refresh rate and round order. It counts for coverage and mutants, not at a release.
-[[extra_bench]]
-top = "sabaean_hte_sweep_tb"
-files = ["tb/models/ICGx2_ASAP7_75t_R.sv", "tb/models/fakeram_256x64.sv", "tb/hte_tb_pkg.sv", "tb/hte_ahb_master.sv",
-         "tb/hte_stack_model.sv", "tb/sabaean_hte_sweep_tb.sv"]
-plusargs = ["+test=registers", "+test=lanes", "+test=hold", "+test=refresh"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -590,7 +590,10 @@ module sabaean_hte_tb;
     if (error) fail($sformatf("program %0d load got ERROR", sram));
   endtask
 
+  // The refresh windows restart before the first write too, since the stack models apply each
+  // register as its write completes.
   task automatic set_refresh(logic [31:0] refresh, logic [12:0] tick_hi, logic [12:0] tick_lo);
+    refresh_epoch++;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       reg_write(channel_register(channel, CFG_REFRESH), refresh);
     end
@@ -1149,14 +1152,393 @@ module sabaean_hte_tb;
     check_step(1'b0);
   endtask
 
+  // MONITORS
+  // Read issue per PC for the hold check, and REFpb per timer set for the round check.
+  logic watch_reads = 1'b0;
+  logic watch_rounds = 1'b0;
+  int unsigned monitor_cycle = 0;
+  int unsigned read_count [PCS];
+  int unsigned first_read [PCS];
+  int unsigned last_read [PCS];
+  longint unsigned read_cycles [PCS];
+  int unsigned round_count [PCS][BANK_TIMERS];
+
+  task automatic restart_read_watch();
+    foreach (read_count[pc]) begin
+      read_count[pc] = 0;
+      first_read[pc] = 0;
+      last_read[pc] = 0;
+      read_cycles[pc] = 0;
+    end
+  endtask
+
+  task automatic restart_rounds(int pc);
+    for (int index = 0; index < BANK_TIMERS; index++) round_count[pc][index] = 0;
+  endtask
+
+  function automatic int unsigned fewest_refreshes(int pc);
+    int unsigned fewest;
+    fewest = round_count[pc][0];
+    for (int index = 1; index < BANK_TIMERS; index++) begin
+      if (round_count[pc][index] < fewest) fewest = round_count[pc][index];
+    end
+    return fewest;
+  endfunction
+
+  // Sampled at the falling edge of clk_hi, like the stack models; only clk_hi runs use these.
+  always @(negedge clk_hi) begin
+    dfi_row_cmd_t row;
+    dfi_col_cmd_t column;
+    int index;
+    monitor_cycle++;
+    for (int pc = 0; pc < PCS; pc++) begin
+      if (rst_n !== 1'b1) begin
+        restart_rounds(pc);
+      end else begin
+        column = dfi_col_cmd_t'(col_cmd[pc]);
+        if (watch_reads && col_valid[pc] && column.op == COL_RD) begin
+          if (read_count[pc] == 0) first_read[pc] = monitor_cycle;
+          last_read[pc] = monitor_cycle;
+          read_cycles[pc] += monitor_cycle;
+          read_count[pc]++;
+        end
+        row = dfi_row_cmd_t'(row_cmd[pc]);
+        if (row_valid[pc] && row.op == ROW_REFAB) restart_rounds(pc);
+        if (row_valid[pc] && row.op == ROW_REFPB) begin
+          index = (int'(row.sid - shadow_sid_base[pc / 2]) % 4) * BANKS_PER_SID + int'(row.bank);
+          if (index >= BANK_TIMERS) begin
+            fail($sformatf("PC %0d refreshed sid %0d bank %0d outside its group", pc, row.sid, row.bank));
+          end else begin
+            round_count[pc][index]++;
+            if (watch_rounds && round_count[pc][index] > fewest_refreshes(pc) + 1) begin
+              fail($sformatf("PC %0d refreshed sid %0d bank %0d a second time in one round", pc, row.sid,
+                             row.bank));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Every word checked before the clear must read zero after it.
+  task automatic check_bitmap_cleared();
+    logic [31:0] low;
+    logic [31:0] high;
+    int pc;
+    int address;
+    for (int index = 0; index < int'(summary[SUM_BITMAP]); index++) begin
+      pc = int'(bitmap_checks[index][51:48]);
+      address = int'(bitmap_checks[index][47:40]);
+      reg_read(bitmap_register(pc, address, 0), low);
+      reg_read(bitmap_register(pc, address, 1), high);
+      if (low != 0 || high != 0) begin
+        fail($sformatf("bitmap %0d word 0x%02h reads 0x%08h_%08h after a clear", pc, address, high, low));
+      end
+    end
+  endtask
+
+  // TIMING VALUES OF THE REGISTER RUN
+  // Every set differs from its neighbours, and each bin's value lies above the other's in some sets.
+  function automatic logic [TIMING_W-1:0] timing_value(int channel, int index, logic bin);
+    return bin ? TIMING_W'((29 * channel + 41 * index + 300) % 512)
+               : TIMING_W'((61 * channel + 23 * index + 5) % 512);
+  endfunction
+
+  // SMALL REGISTERS OF THE REGISTER RUN
+  // Each value inverts every bit of the register's reset value, with the channel in a few low bits.
+  localparam int SMALL_REGISTERS = 5;
+  localparam logic [CFG_ADDR_W-1:0] SMALL_INDEX [SMALL_REGISTERS] = '{CFG_REFRESH, CFG_RFM, CFG_SID_BASE,
+                                                                      CFG_REPAIR_PC0, CFG_REPAIR_PC1};
+  localparam logic [31:0] SMALL_RESET [SMALL_REGISTERS] = '{32'h20, 32'h400, 32'h0, 32'h0, 32'h0};
+  localparam logic [31:0] SMALL_MASK [SMALL_REGISTERS] = '{32'h3F, 32'h7FF, 32'h3, 32'h7F3F, 32'h7F3F};
+
+  function automatic logic [31:0] small_value(int channel, int item);
+    logic [31:0] tag;
+    tag = (item == 2) ? 32'(channel % 2) : 32'(channel) << 2;
+    return (~SMALL_RESET[item] ^ tag) & SMALL_MASK[item];
+  endfunction
+
+  // RUN: REGISTERS
+  task automatic run_registers();
+    logic [31:0] program_words[$];
+    logic error;
+    int outside_sid;
+    engine_reset();
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int index = 0; index < TIMING_PARAMS; index++) begin
+        reg_write(channel_register(channel, CFG_TIMING_HI + 8'(index)), 32'(timing_value(channel, index, 1'b0)));
+        reg_write(channel_register(channel, CFG_TIMING_LO + 8'(index)), 32'(timing_value(channel, index, 1'b1)));
+      end
+      for (int item = 0; item < SMALL_REGISTERS; item++) begin
+        expect_read(channel_register(channel, SMALL_INDEX[item]), 32'hFFFF_FFFF, SMALL_RESET[item],
+                    $sformatf("channel %0d register 0x%02h after reset", channel, SMALL_INDEX[item]));
+        reg_write(channel_register(channel, SMALL_INDEX[item]), small_value(channel, item));
+      end
+    end
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int index = 0; index < TIMING_PARAMS; index++) begin
+        expect_read(channel_register(channel, CFG_TIMING_HI + 8'(index)), 32'h1FF,
+                    32'(timing_value(channel, index, 1'b0)),
+                    $sformatf("channel %0d clk_hi timing %0d", channel, index));
+        expect_read(channel_register(channel, CFG_TIMING_LO + 8'(index)), 32'h1FF,
+                    32'(timing_value(channel, index, 1'b1)),
+                    $sformatf("channel %0d clk_lo timing %0d", channel, index));
+      end
+      for (int item = 0; item < SMALL_REGISTERS; item++) begin
+        expect_read(channel_register(channel, SMALL_INDEX[item]), 32'hFFFF_FFFF, small_value(channel, item),
+                    $sformatf("channel %0d register 0x%02h", channel, SMALL_INDEX[item]));
+      end
+      expect_read(channel_register(channel, CFG_STATUS), 32'hE, 32'h2, $sformatf("channel %0d STATUS", channel));
+      expect_read(channel_register(channel, CFG_ERRORS), 32'hFFFF_FFFF, 32'h0,
+                  $sformatf("channel %0d ERRORS", channel));
+    end
+
+    // Stream words of a SID outside the group, which every partition must refuse, issuing nothing and
+    // flagging the error.
+    outside_sid = BANK_TIMERS / BANKS_PER_SID;
+    if (outside_sid > 3) begin
+      $display("bench %s: the SID group covers every SID, so no stream word lies outside it", test_name);
+      return;
+    end
+    engine_reset();
+    foreach (summary[index]) summary[index] = '0;
+    foreach (case_faults[index]) case_faults[index] = '0;
+    case_name = "registers/outside";
+    reg_write(REG_RANGE, 32'(outside_sid) | 32'(outside_sid) << 2 | 32'h3 << 6);
+    reg_write(REG_RANGE + 16'h4, 32'h0);
+    reg_write(REG_RANGE + 16'h8, 32'h0);
+    reg_write(REG_RANGE + 16'hC, 32'h3 << 8);
+    program_words = {32'h0, 32'h1000_0000 | 32'h2 << 26 | 32'h1 << 23 | 32'(PAT_CHECKER) << 20, 32'h0, 32'h0};
+    u_ahb.write_burst(REG_PROGRAM, program_words, error);
+    if (error) fail("program load got ERROR");
+    reg_write(REG_CONFIG, 32'h0);
+    start_step();
+    wait_step_done(5000.0);
+    for (int pc = 0; pc < PCS; pc++) begin
+      if (column_index[pc] != 0) fail($sformatf("PC %0d issued %0d columns of a SID outside its group", pc,
+                                                column_index[pc]));
+      if (!all_closed[pc]) fail($sformatf("PC %0d left a bank open", pc));
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      expect_read(channel_register(channel, CFG_ERRORS), 32'hFFFF_FFFF, 32'h1,
+                  $sformatf("channel %0d ERRORS", channel));
+      expect_read(channel_register(channel, CFG_STATUS), 32'h4, 32'h4,
+                  $sformatf("channel %0d STATUS error", channel));
+      reg_write(channel_register(channel, CFG_ERRORS), 32'h1);
+      expect_read(channel_register(channel, CFG_ERRORS), 32'hFFFF_FFFF, 32'h0,
+                  $sformatf("channel %0d ERRORS after clearing", channel));
+    end
+  endtask
+
+  // RUN: LANES
+  // Both spares of every PC in use and fails in every bitmap, with tWTR_L and tFAW long enough to use
+  // the upper bits of their counters. rst_n then cuts a clear short soon after a long REFab, and
+  // the clear after the next step must still empty every word. Every failing word of both steps lies
+  // below the point where the reset cuts the first clear. The second step has both spares of every
+  // PC on lane 0. The last step reads every address twice in consecutive cycles, and the two reads
+  // fail complementary lanes, so every entry of every merge buffer evicts each lane once from its own
+  // flags and once from a record that merges as the entry leaves.
+  task automatic run_lanes();
+    int unsigned refabs_before [PCS];
+    real refab_ns;
+    engine_reset();
+    clear_bitmaps();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_write(channel_register(channel, CFG_TIMING_HI + T_WTR_L), 32'd70);
+      reg_write(channel_register(channel, CFG_TIMING_HI + T_FAW), 32'd72);
+    end
+    run_case("sweep", "lanes", 0, 32'h0, 20000.0);
+    check_step(1'b0);
+
+    // An all-bank refresh with tRFCab near the top of its range goes out just before the clear, so
+    // the reset lands while every bank timer still counts it down.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_write(channel_register(channel, CFG_TIMING_HI + T_RFC_AB), 32'd500);
+    end
+    foreach (refabs_before[pc]) refabs_before[pc] = refabs[pc];
+    set_refresh(32'(4 << 2) | 32'h2 | 32'h1, 13'd16, 13'd12);
+    for (int pc = 0; pc < PCS; pc++) begin
+      while (refabs[pc] == refabs_before[pc]) @(posedge clk_hi);
+    end
+    refab_ns = $realtime;
+
+    reg_write(REG_IRQ, 32'hF);
+    reg_write(REG_CTRL, 32'h2);
+    wait_status(32'h1 << ST_FLUSH_CLEAR, 32'h1 << ST_FLUSH_CLEAR, 200.0, "clear running");
+    #60;
+    if ($realtime - refab_ns > 150.0 * period_hi_ns) begin
+      fail($sformatf("the reset came %0.1f ns after the REFab, when little of its tRFCab was left",
+                     $realtime - refab_ns));
+    end
+    assert_rst_n();
+    wait_hclk(20);
+    reset_shadows();
+    rst_n = 1'b1;
+    wait_status(32'h1 << ST_READY | 32'h1 << ST_CHANNEL_RESET, 32'h1 << ST_READY, 4000.0, "ready after rst_n");
+
+    run_case("sweep", "spares", 0, 32'h0, 20000.0);
+    check_step(1'b0);
+    clear_bitmaps();
+    check_bitmap_cleared();
+
+    run_case("sweep", "pairs", 0, 32'h0, 20000.0);
+    check_step(1'b0);
+  endtask
+
+  // RUN: HOLD
+  // Every read fails and the addresses rotate over 32 banks, so the merge buffers reach their
+  // high-water mark. The hold must stop the reads of all sixteen PCs in the same cycles.
+  task automatic run_hold();
+    logic [31:0] value;
+    logic flush_seen;
+    real deadline;
+    int unsigned gaps;
+    engine_reset();
+    clear_bitmaps();
+    load_case("sweep", "hold");
+    apply_setup();
+    load_program(0);
+    reg_write(REG_CONFIG, 32'h0);
+    restart_read_watch();
+    watch_reads = 1'b1;
+    start_step();
+
+    // STATUS[3] during the flush must come with the step still active and the bitmaps busy.
+    flush_seen = 1'b0;
+    deadline = $realtime + 20000.0;
+    do begin
+      status(value);
+      if (value[ST_FLUSH_CLEAR]) begin
+        flush_seen = 1'b1;
+        if (!value[ST_ACTIVE] || !value[ST_BITMAP_BUSY]) fail($sformatf("STATUS 0x%03h during the flush", value));
+      end
+    end while (!value[ST_DONE] && $realtime < deadline);
+    if (!flush_seen) fail("no STATUS read fell in the flush");
+    watch_reads = 1'b0;
+    wait_step_done(1000.0);
+    check_step(1'b0);
+
+    gaps = last_read[0] - first_read[0] + 1 - read_count[0];
+    $display("bench %s: %0d reads over %0d cycles at PC 0", test_name, read_count[0],
+             last_read[0] - first_read[0] + 1);
+    // The element restarts alone pause the reads for about 60 cycles, and each hold for about 60 more.
+    if (gaps < 200) fail($sformatf("the reads of PC 0 paused for only %0d cycles, so no hold stopped them", gaps));
+    for (int pc = 1; pc < PCS; pc++) begin
+      if (read_count[pc] != read_count[0] || read_cycles[pc] != read_cycles[0]
+          || first_read[pc] != first_read[0]) begin
+        fail($sformatf("PC %0d read in other cycles than PC 0, from cycle %0d to %0d against %0d to %0d", pc,
+                       first_read[pc], last_read[pc], first_read[0], last_read[0]));
+      end
+    end
+
+    clear_bitmaps();
+    check_bitmap_cleared();
+  endtask
+
+  // RUN: REFRESH
+  // Idle ticks must give one REFpb each in every PC, and in traffic no bank may be refreshed twice
+  // before every bank of the group has had its refresh. In all-bank mode a REFab is owed after as many
+  // ticks as the group has banks.
+  localparam int REFRESH_INTERVAL = 61;
+  localparam int IDLE_TICKS = 24;
+  localparam int ALL_BANK_TICKS = BANK_TIMERS + BANK_TIMERS / 4;
+
+  task automatic run_refresh();
+    int unsigned refreshed [PCS];
+    real start_ns;
+    int unsigned ticks;
+    engine_reset();
+
+    // With REFRESH_TICK at 0 no tick may reach a partition, whatever their refresh setting.
+    foreach (refreshed[pc]) refreshed[pc] = refreshes[pc];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_write(channel_register(channel, CFG_REFRESH), 32'(4 << 2) | 32'h1);
+    end
+    refresh_epoch++;
+    #500;
+    for (int pc = 0; pc < PCS; pc++) begin
+      if (refreshes[pc] != refreshed[pc]) fail($sformatf("PC %0d sent %0d REFpb with no ticks", pc,
+                                                        refreshes[pc] - refreshed[pc]));
+    end
+
+    reg_write(REG_REFRESH_TICK_LO, 32'd60);
+    reg_write(REG_REFRESH_TICK, 32'(REFRESH_INTERVAL));
+    refresh_epoch++;
+    foreach (refreshed[pc]) refreshed[pc] = refreshes[pc];
+    start_ns = $realtime;
+    #(real'(IDLE_TICKS * REFRESH_INTERVAL) * period_hi_ns);
+    ticks = $rtoi(($realtime - start_ns) / (real'(REFRESH_INTERVAL) * period_hi_ns));
+    for (int pc = 0; pc < PCS; pc++) begin
+      if (refreshes[pc] - refreshed[pc] + 1 < ticks || refreshes[pc] - refreshed[pc] > ticks + 1) begin
+        fail($sformatf("PC %0d sent %0d REFpb in %0d tick intervals", pc, refreshes[pc] - refreshed[pc], ticks));
+      end
+    end
+
+    // Ticks that fall due while the step drains are sent after it, so over the whole run every PC
+    // still owes exactly one REFpb a tick, less at most the postpone limit. The step writes and then
+    // reads, so tRTW near the top of its range costs it nothing, but it holds the partitions from
+    // draining for about 500 cycles after the last RD. More than eight ticks fall due in that time.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_write(channel_register(channel, CFG_TIMING_HI + T_RTW), 32'd511);
+    end
+    watch_rounds = 1'b1;
+    clear_bitmaps();
+    run_case("sweep", "refresh", 0, 32'h0, 20000.0);
+    check_step(1'b0);
+    watch_rounds = 1'b0;
+    #(2.0 * real'(REFRESH_INTERVAL) * period_hi_ns);
+    ticks = $rtoi(($realtime - start_ns) / (real'(REFRESH_INTERVAL) * period_hi_ns));
+    $display("bench %s: PC 0 sent %0d REFpb in %0d tick intervals", test_name, refreshes[0] - refreshed[0],
+             ticks);
+    for (int pc = 0; pc < PCS; pc++) begin
+      if (refreshes[pc] - refreshed[pc] + 4 + 1 < ticks || refreshes[pc] - refreshed[pc] > ticks + 1) begin
+        fail($sformatf("PC %0d sent %0d REFpb in %0d tick intervals", pc, refreshes[pc] - refreshed[pc], ticks));
+      end
+    end
+
+    // The ticks restart with the write of the mode, so exactly one REFab falls in the wait.
+    foreach (refreshed[pc]) refreshed[pc] = refabs[pc];
+    set_refresh(32'(4 << 2) | 32'h2 | 32'h1, 13'(REFRESH_INTERVAL), 13'd60);
+    #(real'(ALL_BANK_TICKS * REFRESH_INTERVAL) * period_hi_ns);
+    for (int pc = 0; pc < PCS; pc++) begin
+      if (refabs[pc] - refreshed[pc] != 1) begin
+        fail($sformatf("PC %0d sent %0d REFab in %0d ticks of all-bank mode", pc, refabs[pc] - refreshed[pc],
+                       ALL_BANK_TICKS));
+      end
+    end
+  endtask
+
+  // SWEEPS
+  // A run may begin with a sweep of every partition, from its own engine reset. The bench knobs that a
+  // sweep leaves set go back to their defaults before the run's own test.
+  task automatic run_sweep(string name);
+    case (name)
+      "registers": run_registers();
+      "lanes": run_lanes();
+      "hold": run_hold();
+      "refresh": run_refresh();
+      default: fail({"no sweep named ", name});
+    endcase
+    if (overflow_due) check_overflow();
+    overflow_due = 1'b0;
+    watch_reads = 1'b0;
+    watch_rounds = 1'b0;
+    foreach (drop_read[pc]) drop_read[pc] = 0;
+    foreach (column_limit[pc]) column_limit[pc] = 0;
+    foreach (stack_faults[pc]) stack_faults[pc] = '0;
+  endtask
+
   // RUN SELECTION
   initial begin
     foreach (drop_read[pc]) drop_read[pc] = 0;
     foreach (column_limit[pc]) column_limit[pc] = 0;
     foreach (stack_faults[pc]) stack_faults[pc] = '0;
     reset_shadows();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     check_data_vectors();
+    if ($value$plusargs("sweep=%s", test_name)) run_sweep(test_name);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();
