@@ -1,5 +1,8 @@
 include = "signoff/sabaean_hte.limits.toml"
 design = "designs/sabaean_hte.json"
+# A whole run holds most of the machine's memory, and the rtl check's read of the RTL then took over the
+# 15 minutes that the default patience allows (run r19).
+patience = 6
 
 [files]
 synth = "build/sabaean_hte/synth/sabaean_hte.v"
