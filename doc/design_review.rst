@@ -126,29 +126,36 @@ runs are named by their plusargs (``test=NAME``).
 Coverage and mutants
 --------------------
 
-Sign-off measures coverage and mutants on both benches of the top: the
-sign-off bench (``tb/sabaean_hte_tb.sv``, twelve runs) and the sweep bench
-(``tb/sabaean_hte_sweep_tb.sv``, an extra bench of four runs). The sweep bench
-counts for both checks but not at a release, so the figures of the sign-off
-bench alone are given too. Coverage comes from ``signoff run
-signoff/sabaean_hte.toml --only lock,design,bench,coverage,mutants`` at commits
-c40c486 and 698c528, which gave the same figures (the top's whole run of r17
-passed coverage again, with 96.7% and 93.9% from the sign-off bench alone);
-the mutants from the top's whole run of r18, on the benches of edc9b3b.
+Sign-off measures coverage and mutants on the sign-off bench
+(``tb/sabaean_hte_tb.sv``, twelve runs). Four of its runs begin with a sweep
+of every partition (``+sweep=registers``, ``lanes``, ``hold`` and
+``refresh``) from an engine reset of their own, ahead of the run's own test.
+Until run r19 the sweeps were the four runs of an extra bench, which counts
+for both checks but not at a release, and that run showed that they alone
+caught 11 of the 30 mutants over all modules. The older figures below give
+the sign-off bench alone and with the extra bench. Coverage comes from
+``signoff run signoff/sabaean_hte.toml --only lock,design,bench,coverage,mutants``
+at commits c40c486 and 698c528, which gave the same figures (the top's whole
+runs of r17 and r19 passed coverage again, with 96.7% and 93.9% from the
+sign-off bench alone); the mutants from the top's whole run of r19, on the
+benches of edc9b3b, and from the same ``--only`` run on the merged bench.
 
-============================ ========== =================== =====================
-check                        bar        sign-off bench      with the sweep bench
-============================ ========== =================== =====================
-lines                        90%        96.6%               97.4% (2008 of 2062)
-branches                     90%        93.8%               95.8% (850 of 887)
-mutants over all modules     26 of 30   16                  27
-mutants in control logic     14 of 20   14                  17
-============================ ========== =================== =====================
+============================ ========== ============== ================= ================
+check                        bar        sign-off bench with the extra    merged bench
+                                        (r19)          bench (r19)
+============================ ========== ============== ================= ================
+lines                        90%        96.7%          97.5%             97.5% (2070 of
+                                                                         2124)
+branches                     90%        93.9%          95.9%             95.9% (862 of
+                                                                         899)
+mutants over all modules     26 of 30   16             27                27
+mutants in control logic     14 of 20   14             17                17
+============================ ========== ============== ================= ================
 
-The mutants showed that the sign-off bench reads the bitmaps of one to six
-PCs a step and takes its timing from its own record of the writes, so a fault
-that touches one PC or one configuration register passes it. The sweep bench
-was written for these cases:
+The mutants showed that the bench's own tests read the bitmaps of one to six
+PCs a step and take their timing from the bench's own record of the writes,
+so a fault that touches one PC or one configuration register passes them.
+The sweeps were written for these cases:
 
 - ``registers``: every timing register of both bins, REFRESH, RFM, SID_BASE
   and both repair registers of all eight partitions written with values of
@@ -179,9 +186,13 @@ signoff/sabaean_hte.toml --only slack,mutants`` (run r17) caught 26 of the 30
 mutants over all modules (16 by the sign-off bench alone) and 16 of the 20 in
 control logic (13 by the sign-off bench alone). The top's whole run of r18
 drew the same mutants on the benches with the bitmap checks below and caught
-27 and 17 (16 and 14 by the sign-off bench alone), so both bars are met, and
-at a release, where the sign-off bench alone counts, the control bar is met
-and the one over all modules is missed. The equivalence proof of survivors
+27 and 17 (16 and 14 by the sign-off bench alone), and the whole run of r19
+gave the same. Both bars were met, and at a release, where the sign-off bench
+alone counts, the control bar was met and the one over all modules missed.
+With the sweeps in the sign-off bench, ``--only
+lock,design,bench,coverage,mutants`` in run r19 caught 27 and 17 with the
+same six survivors, all by the sign-off bench, so both bars now hold at a
+release. The equivalence proof of survivors
 was not tried: sign-off's Yosys had not finished within its time-out. On the
 earlier benches five of the 30 had survived, one short of the bar. The
 survivors of r17 over all modules:
@@ -191,7 +202,7 @@ survivors of r17 over all modules:
   used, so we expect no output to change.
 - ``bmp_merge.sv:166``, bit 4 of a merge entry's lanes dropped from the
   eviction word at hub 2, PC 2 (PC 12). No checked word of PC 12 held lane 4
-  in any run. The last step of the sweep bench's ``lanes`` run now catches
+  in any run. The last step of the ``lanes`` sweep now catches
   it (r18: ``bitmap 12 word 0x47 is 0xffffffffef``).
 - ``pc_recovery.sv:45``, recovery at ``u_ch3.g_pc[1]`` ends a cycle early.
   Every read issued before the reset has returned by then.
@@ -251,27 +262,31 @@ The top's code that no run reaches is 54 lines in 37 branches:
   local-register arm of one slave state (``hte_ahb_slave.sv:117``).
 
 The partition's own configuration (``signoff/hte_channel.toml``) runs the same
-two benches through the top and measures the partition's RTL. Coverage comes
-from commit 698c528; the mutants from ``signoff run signoff/hte_channel.toml
---only lock,design,bench,mutants`` on the benches of 54ab660, which hold the
-two PCs of each channel to the same DFI commands in the same cycles:
+bench through the top and measures the partition's RTL. The older figures
+come from commit 698c528 (coverage) and from ``signoff run
+signoff/hte_channel.toml --only lock,design,bench,mutants`` on the benches of
+54ab660 (mutants), the merged bench's from ``--only
+lock,design,bench,coverage,mutants`` in run r19:
 
-============================ ========== =================== =====================
-check                        bar        sign-off bench      with the sweep bench
-============================ ========== =================== =====================
-lines                        90%        98.4%               100% (868 of 868)
-branches                     90%        96.0%               98.5% (319 of 324)
-mutants over all modules     26 of 30   25                  27
-mutants in control logic     14 of 20   14                  15 (2 more proved
-                                                            equivalent)
-============================ ========== =================== =====================
+============================ ========== ============== ================= =================
+check                        bar        sign-off bench with the extra    merged bench
+                                                       bench             (r19)
+============================ ========== ============== ================= =================
+lines                        90%        98.4%          100% (868 of 868) 100% (876 of 876)
+branches                     90%        96.0%          98.5% (319 of     98.5% (323 of
+                                                       324)              328)
+mutants over all modules     26 of 30   25             27                27
+mutants in control logic     14 of 20   14             15 (2 more proved 15 (2 more proved
+                                                       equivalent)       equivalent)
+============================ ========== ============== ================= =================
 
 The partition's five uncovered branches are the activation count at its
 maximum, RAAIMT of 0, the round wrap after an early REFpb and the REFab count
-at its limits, as at the top. Both mutant bars are met, the control bar by the
-sign-off bench alone exactly. Over all modules the sign-off bench alone
-catches 25, one short of the bar, which is what would bind at a release. Before the lockstep check the control mutants
-missed the bar by one (13 of 20, runs r14 and r16).
+at its limits, as at the top. Both mutant bars are met by the sign-off bench
+alone, so they hold at a release too. Before the sweeps joined it, the
+sign-off bench alone caught 25 over all modules, one short of that bar.
+Before the lockstep check the control mutants missed the bar by one (13 of
+20, runs r14 and r16).
 
 The five control survivors are two that drop the synchronized reset from
 ``compare_valid`` and ``ccd_l_count``, the reset value of ``wtr_l_count``,
@@ -279,7 +294,7 @@ bit 0 of the REFab count inverted (``pc_refresh.sv:202``) and ``issued_pre``
 stuck at 0 (``pc_scheduler.sv:99``). Three of the 30 survive over all
 modules: the scan leg of the clock mux's clk_lo trunk enable (no bench enters
 scan shift), a write address bit of the tFAW history and bit 6 of the tWTR_L
-load. The sweep bench's lanes run sets tWTR_L to 70 cycles and still does not
+load. The ``lanes`` sweep sets tWTR_L to 70 cycles and still does not
 show the last one.
 
 No code is excluded from coverage.

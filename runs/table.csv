@@ -17,3 +17,4 @@ r14_first_full_pass,both levels,GDS and whole sign-off,-0.340 flat top (partitio
 r16_second_full_pass,both levels,GDS; whole sign-off of the partition; timing group of the top,+0.002 flat top (partition +0.034),0.000 flat top,-0.016 flat top func_hi FF (partition +0.002),1274 tracks over at global route (top),0 router markers at both levels,die 1038.5 x 230.0 um; partition sign-off FAIL on mutants and the stale record row; RTL of 6e68935
 r17_signoff_parasitics_eco,sabaean_hte,second routed ECO on sign-off's parasitics; top whole sign-off stopped at DRC,+0.0069 sign-off func_hi SS (+0.0014 flat),0.000,+0.0031 sign-off scan_shift FF (flat -0.0156 on scan_out[0]),0 overflow in the ECO's incremental route,0 router violations after the ECO's route,die 1038.5 x 230.0 um; 1766 delay buffers and 9 resized cells; gatesim FAIL on a partition RTL assertion before reset; RTL of 6e68935
 r18_rebuild_signoff,both levels,rebuild to GDS from an empty build folder; whole sign-off of both levels,+0.0069 sign-off func_hi SS (partition +0.034),0.000,+0.0041 sign-off func_hi FF (partition +0.002),0 overflow in the ECO's incremental route,0 router violations; top DRC deck not finished (210 of 500 windows),die 1038.5 x 230.0 um; layout of r17 again; partition SIGNOFF PASS; top run stopped after 3 h 11 min
+r19_top_whole_run,sabaean_hte,whole sign-off of the top on r18's build; sweeps folded into the sign-off bench,+0.0069 sign-off func_hi SS,0.000,+0.0031 sign-off scan_shift FF,0 overflow in the ECO's incremental route,0 router violations; DRC deck passed on 500 windows,die 1038.5 x 230.0 um; top SIGNOFF FAIL on time-outs of rtl and the constraint audit; routing LVS DRC and levels pass
