@@ -114,8 +114,9 @@ now all by the sign-off bench, so the bar over all modules holds at a release
 Coverage is 97.5% of lines (2070 of 2124) and 95.9% of branches (862 of 899),
 equal to both benches' together before. The mutants check took 27 minutes
 at ``-j 6`` beside the end of the whole run.
-Gate-level runs of the merged bench were not made, so its four longer runs
-have not been simulated on the netlists yet.
+``--only gatesim`` (``-j 8``, 750 s) then passed 24 of 24 items with the
+merged bench, on the synthesized and final netlists from three random starts
+and all ones.
 
 Partition
 ---------
@@ -131,4 +132,4 @@ Since the idle run now starts after the registers sweep, its figures
 ``bench_idle_start_ns`` and ``bench_idle_end_ns`` move from about 0.9 and
 1.9 us to 29.1 and 30.1 us; runs/signoff.csv keeps the old values until the
 next recorded run. Gate-level runs of the merged bench were not made at
-this level either.
+this level.
