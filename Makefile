@@ -38,6 +38,25 @@ unit-$(1):
 endef
 $(foreach bench,$(UNIT_BENCHES),$(eval $(call UNIT_RULE,$(bench))))
 
+# DIRECTED RUNS OF THE TOP-LEVEL BENCH
+# Runs of the sign-off bench that the sign-off run list leaves out, from one build. Each must end in BENCH PASS.
+REGRESS_RUNS :=
+REGRESS_BUILD := $(BUILD_DIR)/regress
+
+.PHONY: regress
+regress:
+	@test -n "$(REGRESS_RUNS)" || { echo "regress: no runs listed"; exit 1; }
+	rm -rf $(REGRESS_BUILD) && mkdir -p $(REGRESS_BUILD)
+	$(PYTHON) -c 'import json; d = json.load(open("designs/sabaean_hte.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+		> $(REGRESS_BUILD)/files.f
+	$(VERILATOR) $(UNIT_FLAGS) --top-module sabaean_hte_tb -f $(REGRESS_BUILD)/files.f \
+		--Mdir $(REGRESS_BUILD)/obj -o tb > $(REGRESS_BUILD)/build.log 2>&1 || { tail -20 $(REGRESS_BUILD)/build.log; exit 1; }
+	@failed=0; for run in $(REGRESS_RUNS); do \
+		$(REGRESS_BUILD)/obj/tb +verilator+seed+1 +test=$$run > $(REGRESS_BUILD)/$$run.log 2>&1; \
+		if grep -q "^BENCH PASS" $(REGRESS_BUILD)/$$run.log; then echo "regress $$run passed"; \
+		else grep "BENCH FAIL" $(REGRESS_BUILD)/$$run.log | head -5; echo "regress $$run FAILED"; failed=1; fi; \
+	done; exit $$failed
+
 # MODEL AND SCRIPT TESTS
 .PHONY: pytest
 pytest:
