@@ -41,7 +41,7 @@ DFI port, per PC
 ~~~~~~~~~~~~~~~~
 
 All DFI signals are on the channel clock of the selected speed bin. Outputs
-leave a register, inputs enter one.
+leave a register, inputs enter one. PC p is PC j of channel k, with p = 2k + j.
 
 =================== ====== ===== ====================================================
 suffix              dir    width meaning
@@ -57,9 +57,10 @@ suffix              dir    width meaning
 =================== ====== ===== ====================================================
 
 Row command codes: 1 ACT, 2 PRE (one bank), 3 PREA (every bank of every SID of
-the PC), 4 REFpb, 5 REFab (every bank of every SID), 6 RFMpb. Column command
-codes: 1 RD, 2 WR. Bits 3 and 2 of ``bank`` are the bank group. A bank group
-is a pair (SID, bank[3:2]).
+the PC), 4 REFpb, 5 REFab (every bank of every SID), 6 RFMpb. A row command
+carries meaning only in the fields it uses: row for ACT alone, and no SID or
+bank for PREA and REFab. Column command codes: 1 RD, 2 WR. Bits 3 and 2 of
+``bank`` are the bank group. A bank group is a pair (SID, bank[3:2]).
 
 Data bit ``8 * lane + beat`` of ``_wrdata`` and ``_rddata`` is beat ``beat``
 of lane ``lane``. Lanes 0 to 31 are DQ, 32 to 35 ECC, 36 and 37 parity, 38 and
@@ -189,10 +190,10 @@ index        name         fields
 ============ ============ ======================================================================
 0x00 - 0x13  TIMING_HI    timing parameter p at index p, 9 bits each, used in the clk_hi bin
 0x20 - 0x33  TIMING_LO    the same for the clk_lo bin
-0x40         REFRESH      [0] enable (reset 0), [1] all-bank mode, [5:2] postpone limit P (1 to 8, reset 8)
+0x40         REFRESH      [0] enable (reset 0), [1] all-bank mode (reset 0), [5:2] postpone limit P (1 to 8, reset 8)
 0x41         RFM          [10:0] threshold RAAIMT (reset 1024)
-0x42         SID_BASE     [1:0] first SID of the timer sets (reset 0), applied at every BANK_TIMERS
-0x48, 0x49   REPAIR_PC<j> [5:0] lane of entry 0, [6] enable 0, [13:8] lane of entry 1, [14] enable 1
+0x42         SID_BASE     [1:0] first SID of the timer sets, 0 to 2 (3 is not allowed, reset 0), applied at every BANK_TIMERS
+0x48, 0x49   REPAIR_PC<j> [5:0] lane of entry 0, [6] enable 0, [13:8] lane of entry 1, [14] enable 1 (reset 0)
 0x50         STATUS       read only: [0] drained, [1] ready, [2] error, [3] clk_sel_ack
 0x51         ERRORS       [0] stream word outside the SID group (write 1 to clear)
 ============ ============ ======================================================================
@@ -203,11 +204,15 @@ tRRD_L, 10 tWTR_S (WR command to RD), 11 tWTR_L, 12 tRTW (RD to WR), 13
 tFAW, 14 tRFCpb, 15 tRFCab, 16 tRREFD (refresh to refresh), 17 tRFM, 18 RL,
 19 WL. Their reset values are the defaults in the table of the section
 Default timing. A value of 0 acts as 1, and WL outside 2 to 16 is clamped to
-that range. A postpone limit or RAAIMT of 0 acts as 1. A repair entry whose
-lane is 38 or above acts as disabled. A ``cfg_req`` while the channel domain
-is in reset gets no ``cfg_ack``, and a write returns the old value on
-``cfg_rdata``. An ERRORS write in the same cycle as a new error leaves the
-error set.
+that range. A timing register written while a step runs applies from when it
+takes effect, and no rule is then shorter than the smaller of its old and new
+value. RL and WL are written only while no step runs. A postpone limit or
+RAAIMT of 0 acts as 1. Refresh that is owed when REFRESH is written may be sent
+or dropped. A repair entry whose lane is 38 or above acts as disabled. Indices
+that name no register read as 0 and ignore writes. A ``cfg_req`` while the
+channel domain is in reset gets no ``cfg_ack``, and a write returns the old
+value on ``cfg_rdata``. An ERRORS write in the same cycle as a new error leaves
+the error set.
 
 The credit, maintenance and status outputs of the partition are register
 outputs. ``refresh_tick``, ``fail_hold`` and the stream words pass an input
@@ -229,18 +234,18 @@ domain is in reset. Reserved bits read as zero.
 address          name            kind fields
 ================ =============== ==== ================================================================
 0x0000           ID              RO   0x48544531
-0x0004           CTRL            W    [0] start step, [1] clear bitmaps, [2] stop step (all write-one pulses)
-0x0008           CONFIG          RW   [0] program to run (0 or 1), [1] stop on fail, [2] irq enable
+0x0004           CTRL            W    [0] start step, [1] clear bitmaps, [2] stop step (write-one pulses, one bit per write), reads as 0
+0x0008           CONFIG          RW   [0] program to run (0 or 1), [1] stop on fail (acts at once, also on a running step), [2] irq enable
 0x000C           STATUS          RO   see below
 0x0010           IRQ             W1C  [0] step done, [1] clear done, [2] bin switch done, [3] request refused
 0x0014           BIN             RW   [0] requested bin (0 clk_hi, 1 clk_lo); reads back the current bin
-0x0018           PC_MASK         RW   [15:0] PCs that take the command stream (reset 0xFFFF)
+0x0018           PC_MASK         RW   [15:0] PCs that take the command stream, taken at the start of a step (reset 0xFFFF)
 0x001C           REFRESH_TICK    RW   [12:0] clk_hi cycles between refresh ticks (reset 0, no ticks)
 0x0020           REFRESH_TICK_LO RW   [12:0] clk_lo cycles between refresh ticks (reset 0)
 0x0024           FAIL_PC         RO   [3:0] PC of the record that stopped the step, [8] valid
 0x0028           FAIL_ADDR       RO   [7:0] its bitmap address
 0x002C           FAIL_SEQ        RO   [15:0] its sequence number
-0x0030           STEP_COLS       RO   column commands of the last step, PC 0
+0x0030           STEP_COLS       RO   column words of the last step's stream to PC 0, those that PC 0 drops outside its SID group included (0 when PC_MASK leaves PC 0 out)
 0x0040 + 4 * p   OVERFLOW<p>     RO   [15:0] fail records dropped in PC p since the last clear
 0x0100 - 0x013F  RANGE<n>        RW   address range n (0 to 3), four words each, see below
 0x2000 - 0x3FFF  channel cfg     RW   partition configuration, channel k at 0x2000 + 0x400 * k
@@ -254,13 +259,15 @@ clear), [5] channel domain in reset, [6] all partitions ready, [7] bin switch
 running, [8] current bin, [9] last request refused. STATUS[9] gives the outcome
 of the last start, clear or BIN write: an accepted one clears it and a refused
 one sets it. STATUS[7] stays set until the partitions' drained has fallen
-again after the switch. An ERROR response returns zero read data.
+again after the switch. An ERROR response returns zero read data. CONFIG,
+RANGE, FAIL_PC, FAIL_ADDR, FAIL_SEQ, STEP_COLS and OVERFLOW reset to 0.
 
 A range n holds, at 0x0100 + 16 * n: word 0 ``[1:0] sid_first, [3:2]
 sid_last, [5:4] bg_first, [7:6] bg_last, [9:8] ba_first, [11:10] ba_last``;
 word 1 ``[14:0] row_first``; word 2 ``[14:0] row_last``; word 3 ``[4:0]
 col_first, [12:8] col_last``. The ranges and the program live in the channel
-domain and are reached through the bridge.
+domain and are reached through the bridge. A RANGE write while a step runs
+gets an ERROR response and changes nothing.
 
 ``irq`` is ``CONFIG[2]`` AND the OR of the IRQ bits. The ``hclk`` side keeps
 a copy of ``CONFIG[2]`` from every CONFIG write answered OKAY. A new IRQ event
@@ -322,9 +329,11 @@ A step's column stream to PC p is the same for every enabled PC; PCs that
 Steps
 -----
 
-CTRL[0] starts a step when no step, flush, clear or bin switch is running, the
-channel domain is out of reset and every partition is ready. Otherwise the
-request is refused: STATUS[9] and IRQ[3] are set and nothing else changes.
+CTRL[0] starts a step when no step, flush or clear is running, the channel
+domain is out of reset and every partition is ready. Otherwise the request is
+refused: STATUS[9] and IRQ[3] are set and nothing else changes. A CTRL write
+during a bin switch waits for its end, as every channel-domain transfer does,
+and is then carried out.
 The step ends when END has been met and every column issued, every partition
 and the top have drained and every merge buffer has been flushed to its SRAM.
 STATUS[1] and IRQ[0] are then set. Refresh ticks that fall due while the
@@ -336,15 +345,19 @@ CONFIG[0] is frozen while a step is active, so a CONFIG write for the next
 step does not move the running-program check.
 
 CTRL[2] stops a running step at the next address: the generator issues no
-further column command, closes the rows, and the step ends as after END.
+further column command, closes the rows, and the step ends as after END. A
+stop during a WAIT takes effect at once. CTRL[2] with no step running does
+nothing.
 
 With stop on fail set, the first fail record that reaches the top stops the
 step in the same way. FAIL_PC, FAIL_ADDR and FAIL_SEQ hold that record (the
 lowest PC wins when several arrive in one cycle), and STATUS[2] is set. Fail
-records of reads already issued are still captured in the bitmap.
+records of reads already issued are still captured in the bitmap. A start
+clears STATUS[2], FAIL_PC, FAIL_ADDR and FAIL_SEQ. Only a stop on fail sets
+them, and a clear leaves them.
 
 CTRL[1] clears all sixteen bitmaps and every overflow counter, and empties the
-merge buffers. It is refused during a step.
+merge buffers. CTRL[1] is refused while a step, flush or clear runs.
 
 Fail bitmap
 -----------
@@ -380,11 +393,12 @@ banks of its SID group round by round: in every round each of the group's
 banks gets one REFpb, in any order. A REFpb goes only to a closed bank that no
 queued command uses. When P - 1 refreshes are owed (one for P = 1), where
 P is the postpone limit, and no bank can be refreshed, the PC raises
-``cmd_maint_req``. The generator then stops opening rows at its next row
-boundary, lets the columns of the open rows issue, sends PREA, and waits for
-``cmd_maint_ack`` from every enabled PC that asked before it goes on. A PC
-acknowledges once it has paid all owed refresh. The stall counts in the
-throughput.
+``cmd_maint_req``. The generator then opens no more rows, sends its columns
+up to the first one whose row it has not opened, and sends PREA. Rows that it
+opened for later columns are closed unused and opened again after the
+maintenance. The generator waits for ``cmd_maint_ack`` from every enabled PC
+that asked before it goes on. A PC acknowledges once it has paid all owed
+refresh. The stall counts in the throughput.
 
 The refresh window of the timing rules holds for REFRESH_TICK of at least
 T_min = S / P cycles, rounded up, where S is the longest maintenance stall
@@ -467,11 +481,12 @@ tRRD_L   4      3      WL         4      3
 Speed-bin switch
 ----------------
 
-Writing BIN starts a switch to the other bin when no step, flush or clear is
-running and the channel domain is out of reset (otherwise it is refused as
-for CTRL, and the refusal flag clears with the next BIN write). Writing the
-current bin does nothing. STATUS[7] also reads 1 for a few cycles after the
-engine reset, while the clk_lo root gate closes. While STATUS[7] is set, transfers to
+Writing the other bin to BIN starts a switch to it. A BIN write is refused
+while STATUS[7] is set, as during a step, flush, clear or channel reset, and
+the refusal sets STATUS[9] and IRQ[3] as for CTRL. A BIN write of the current
+bin starts no switch, and when it is not refused it clears STATUS[9].
+STATUS[7] also reads 1 for a few cycles after the engine reset, while the
+clk_lo root gate closes. While STATUS[7] is set, transfers to
 the channel domain wait and then complete in the new bin, in order. The switch
 holds refresh, waits until every partition and the top have drained, stops
 every trunk and the bridge's channel side, opens the new clock's root gate,
@@ -485,11 +500,14 @@ Resets
 ------
 
 ``rst_n`` alone resets the channel domain: generator, bridge channel side,
-merge buffers, hubs and both partitions' logic. The bin, the clocks and the
-``hclk`` registers are unchanged. DFI valid outputs go low with the reset's
-assertion, before any clock edge. A running step is lost: STATUS[0] clears
-once the ``hclk`` side sees the reset. An AHB transfer to a channel-domain
-resource while STATUS[5] is set gets an ERROR response. After ``rst_n``
+merge buffers, hubs and both partitions' logic. Every channel-domain register
+returns to its reset value, CONFIG included, so ``irq`` stays disabled until
+the next CONFIG write answered OKAY. The program and bitmap SRAMs keep their
+contents. The bin, the clocks and IRQ are unchanged. DFI valid outputs go low
+with the reset's assertion, before any clock edge. A running step is lost:
+STATUS[0] clears once the ``hclk`` side sees the reset. A step lost to
+``rst_n`` sets neither STATUS[1] nor IRQ[0]. An AHB transfer to a
+channel-domain resource while STATUS[5] is set gets an ERROR response. After ``rst_n``
 rises each partition treats every bank as open, loads every timer with the
 larger value of both bins, sends PREA and one REFab, ignores
 ``rddata_valid`` while it has no read in flight, and reports ready after RL_MAX
@@ -505,7 +523,8 @@ value.
 STATUS[5] is set about one channel cycle and two or three ``hclk`` cycles
 after ``rst_n`` falls. An AHB transfer whose address phase falls while the
 slave's own reset synchronizer is still releasing after ``hresetn`` gets wait
-states and is then served. ``ahb_hreadyout`` is high during ``hresetn``.
+states and is then served. ``ahb_hreadyout`` is high from the first ``hclk``
+edge of ``hresetn``.
 
 Both resets together form the engine reset, which also resets the clock
 control: it selects clk_hi with both root gates open, and the bin control
@@ -520,9 +539,9 @@ case                                                outcome
 AHB bitmap access during a step, flush or clear     immediate ERROR, no effect; STATUS[4] tells the host to wait
 Two fail records for one bitmap word in one cycle   both reach the bitmap word as an OR, in either order
 Records from several PCs in one cycle               each PC has its own buffer and SRAM; no order between PCs
-Configuration write during a bin switch             waits and completes after the switch, in the new bin
+Channel-domain transfer during a bin switch         waits and completes after the switch, in the new bin
 Program SRAM load while the other runs              allowed; a transfer to the running program gets ERROR
-CTRL start, clear or BIN write while busy           refused, STATUS[9] and IRQ[3] set
+CTRL start, clear or BIN write while busy           refused, STATUS[9] and IRQ[3] set (BIN also during a switch)
 REFpb due against queued commands to its bank       waits; another bank of the round is refreshed first
 Maintenance request during a step                   generator pauses at its next row boundary (stall counted)
 Maintenance request with the generator stopped      served at once: every bank is closed after a step
