@@ -179,16 +179,22 @@ There is no multicycle path and no false path inside one clock.
 Constraints of the layout flow
 ------------------------------
 
-Timing repair works on one set of constraints, ``flow.sdc``. It is func_hi
-with ``scan_en`` free (given a delay of 0 on the selected clock) and the SI
-checks left on, so that hold is repaired on the shift paths as well, which run
-on the same tree below the clock mux. Without it the partition's first routed
+The flow's own constraints, ``flow.sdc``, only source func_hi, with
+``scan_en`` free (given a delay of 0 on the selected clock) and the SI checks
+left on, so that hold is repaired on the shift paths as well, which run on the
+same tree below the clock mux. Without them the partition's first routed
 layout missed hold in ``scan_shift`` at 123 to 1,216 endpoints, by up to
-111 ps. The partition's flow constraints also repair input hold with 25 ps in
-hand, since func_lo counts its budgets from clk_lo's own mean arrival, where
-the same layout missed hold by up to 7 ps at ``cfg_wdata``. The flow repairs
-hold with a margin of 5 ps: at 25 ps the partition took 12,490 hold buffers,
-at 5 ps 2,399.
+111 ps.
+
+Timing repair, after the clock tree and again before global routing, works on
+func_hi from ``flow.sdc`` and on func_lo from ``func_lo.sdc`` together. func_lo
+counts the port budgets from clk_lo's own mean arrival and times some paths as
+one clock that func_hi times as a crossing (the clock mux's acknowledgement
+register after the clk_lo leg), so input hold is repaired in each functional
+mode against its own clock. The flow repairs hold with a margin of 5 ps: at
+25 ps the partition took 12,490 hold buffers, at 5 ps 2,399. After detailed
+routing, a last repair on the routed layout mends the remaining misses in
+func_hi, func_lo and ``scan_shift`` as sign-off reads them.
 
 Views of the partition
 ----------------------

@@ -27,7 +27,8 @@ Clocks
 ``clk_hi`` and ``clk_lo`` come from the site's two PLLs and must both run
 whenever the engine is out of the engine reset. The engine selects between
 them itself. ``hclk`` is the fabric's AHB clock and ``scan_clk`` the tester's
-shift clock. None of the four has a phase relation to another.
+shift clock. ``hclk`` may run at any frequency up to 400 MHz. None of the four
+has a phase relation to another.
 
 The DFI and AHB-Lite budgets count from the mean clock arrival at the port
 registers, not from the clock pin. The PHY's DFI clock must therefore be

@@ -100,9 +100,11 @@ owes one REFpb. A PC refreshes its SID group in rounds in which every bank
 gets one REFpb, and sends REFpb only to a closed bank that no queued command
 references. The owed count grows while banks are busy. When P - 1 refreshes
 are owed, P being the postpone limit (8 by default), and no bank can be
-refreshed, the PC raises a maintenance request. At its next row boundary the
-generator stops opening rows, lets the columns of the open rows issue, sends
-PREA, waits for the acknowledgement of every PC that asked, and resumes. The
+refreshed, the PC raises a maintenance request. The generator then opens no
+more rows, sends its columns up to the first one whose row it has not opened,
+and sends PREA. Rows that it opened for later columns are closed unused and
+opened again after the maintenance. The generator waits for the
+acknowledgement of every PC that asked, and resumes. The
 stall counts in the throughput figure. All-bank refresh always goes this way
 during a step.
 
