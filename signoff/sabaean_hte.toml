@@ -87,6 +87,12 @@ reason = "the engine reset clears the mux's clock control asynchronously; at its
 
 [[crossing]]
 scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.state"]
+reason = "the slave's state takes the raw hresetn as a synchronous clear, so that HREADYOUT is high from the first hclk edge of the reset whatever the power-up state; the reset is asserted asynchronously as hrst is, and at its release the master is still in reset and the state's D is READY with hresetn at either value"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n", "hresetn"]
 to = ["u_ch*.rst_n", "u_ch*.clk_rst_n"]
 reason = "each partition takes the raw resets into its own reset synchronizer and clock control, which its own sign-off checks"

@@ -2,6 +2,7 @@
 module hte_ahb_slave (
   input  logic hclk,
   input  logic hrst,
+  input  logic hresetn,                     // raw, for the sequence state only
 
   // AHB-LITE
   input  logic ahb_hsel,
@@ -55,7 +56,6 @@ module hte_ahb_slave (
   logic accept;
   logic access_write;
   logic access_local;
-  logic reset_before;
 
   // ADDRESS PHASE
   assign decode_addr = ahb_haddr;
@@ -82,17 +82,16 @@ module hte_ahb_slave (
   // SEQUENCE
   // A transfer that arrives while the reset synchronizer is still releasing
   // (the master left reset first) is held with HREADYOUT low and served once
-  // the slave is out of reset. A transfer seen in the first cycle of a reset
-  // belongs to a master that is being reset with it and is dropped.
+  // the slave is out of reset. The raw hresetn clears the state, because the
+  // synchronized reset alone cannot tell a held transfer from a power-up
+  // state, and a transfer seen while it is low is dropped. When it rises the
+  // master is still in reset and the state is READY either way, so its
+  // timing against hclk does not matter.
   always_ff @(posedge hclk) begin
-    reset_before <= hrst;
-  end
-
-  always_ff @(posedge hclk) begin
-    bridge_start <= 1'b0;
-    access_local <= 1'b0;
-    if (hrst) begin
-      if ((accept && reset_before) || state == HELD) begin
+    if (!hresetn) begin
+      state <= READY;
+    end else if (hrst) begin
+      if (accept || state == HELD) begin
         state <= HELD;
       end else begin
         state <= READY;
@@ -101,27 +100,14 @@ module hte_ahb_slave (
       case (state)
         READY, ERROR_SECOND: begin
           state <= READY;
-          if (accept) begin
-            case (kind)
-              KIND_LOCAL: access_local <= 1'b1;
-              KIND_BRIDGE: begin
-                bridge_start <= 1'b1;
-                state <= WAIT;
-              end
-              default: state <= ERROR_FIRST;
-            endcase
+          if (accept && kind != KIND_LOCAL) begin
+            state <= kind == KIND_BRIDGE ? WAIT : ERROR_FIRST;
           end
         end
         HELD: begin
           case (access_kind)
-            KIND_LOCAL: begin
-              access_local <= 1'b1;
-              state <= READY;
-            end
-            KIND_BRIDGE: begin
-              bridge_start <= 1'b1;
-              state <= WAIT;
-            end
+            KIND_LOCAL: state <= READY;
+            KIND_BRIDGE: state <= WAIT;
             default: state <= ERROR_FIRST;
           endcase
         end
@@ -137,6 +123,20 @@ module hte_ahb_slave (
           state <= READY;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    bridge_start <= 1'b0;
+    access_local <= 1'b0;
+    if (!hrst) begin
+      if (state == HELD) begin
+        access_local <= access_kind == KIND_LOCAL;
+        bridge_start <= access_kind == KIND_BRIDGE;
+      end else if (accept) begin
+        access_local <= kind == KIND_LOCAL;
+        bridge_start <= kind == KIND_BRIDGE;
+      end
     end
   end
 

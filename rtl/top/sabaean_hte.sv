@@ -317,6 +317,7 @@ module sabaean_hte
   hte_ahb_slave u_ahb_slave (
     .hclk(host_clk),
     .hrst(hrst),
+    .hresetn(hresetn),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

@@ -161,6 +161,7 @@ module tb_top_ctl;
   hte_ahb_slave u_ahb_slave (
     .hclk(host_clk),
     .hrst(hrst),
+    .hresetn(hresetn),
     .ahb_hsel(hsel),
     .ahb_haddr(haddr),
     .ahb_htrans(htrans),
@@ -336,14 +337,15 @@ module tb_top_ctl;
   logic hresp_before = 1'b0;
   logic hreadyout_before = 1'b1;
 
+  // Not under hresetn, where a power-up trial forces the slave's state
   always @(posedge hclk) begin
-    if (hresp && !hreadyout && hresp_before && !hreadyout_before) begin
+    if (hresetn && hresp && !hreadyout && hresp_before && !hreadyout_before) begin
       check(1'b0, "ERROR response longer than two cycles");
     end
-    if (hresp && hreadyout) begin
+    if (hresetn && hresp && hreadyout) begin
       check(hresp_before && !hreadyout_before, "ERROR response without its first cycle");
     end
-    if (hresp_before && !hreadyout_before) begin
+    if (hresetn && hresp_before && !hreadyout_before) begin
       check(hresp && hreadyout, "first ERROR cycle not followed by the second");
     end
     hresp_before <= hresp;
@@ -551,6 +553,72 @@ module tb_top_ctl;
     check(root_enable == 2'b01 && root_enabled == 2'b01, "the clk_lo root closes once all muxes acknowledge clk_hi");
     check(!bin_running, "no switch runs after the engine reset");
     check(!$isunknown({hreadyout, hresp, irq, bin, root_enable, bin_hold, channel_hold, bus_req}), "no control output is unknown after the engine reset");
+  endtask
+
+  // Power-up states of the slave are emulated by forcing its state and held
+  // access at the start of an engine reset. HREADYOUT must be high from the
+  // first hclk edge, nothing may run at the release, and the host's first
+  // STATUS read must answer OKAY with no wait state.
+  int slave_actions = 0;
+
+  always @(posedge hclk) begin
+    if (u_ahb_slave.bridge_start || u_ahb_slave.access_local) begin
+      slave_actions++;
+    end
+  end
+
+  task automatic test_power_up_states();
+    int requests_before;                    // then the count at the release
+    int actions_before;
+    int low_edges;
+    int bad_states = 0;
+    for (int state_value = 0; state_value < 8; state_value++) begin
+      for (int kind_value = 0; kind_value < 4; kind_value++) begin
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        /* verilator lint_off ENUMVALUE */
+        force u_ahb_slave.state = 3'(state_value);
+        force u_ahb_slave.access_kind = 2'(kind_value);
+        /* verilator lint_on ENUMVALUE */
+        force u_ahb_slave.access_write = kind_value[0];
+        force u_ahb_slave.access_addr = kind_value[1] ? ADDR_RANGE : ADDR_BIN;
+        #1;
+        release u_ahb_slave.state;
+        release u_ahb_slave.access_kind;
+        release u_ahb_slave.access_write;
+        release u_ahb_slave.access_addr;
+        low_edges = 0;
+        repeat (16) begin
+          @(posedge hclk);
+          #(DRIVE);
+          if (!hreadyout) begin
+            low_edges++;
+          end
+        end
+        requests_before = bus_requests;
+        actions_before = slave_actions;
+        rst_n = 1'b1;
+        hresetn = 1'b1;
+        hclk_cycles(12);
+        requests_before = bus_requests - requests_before;
+        actions_before = slave_actions - actions_before;
+        queue.delete();
+        push(1'b0, ADDR_STATUS, '0);
+        start_queue();
+        run_queue();
+        if (low_edges != 0 || requests_before != 0 || actions_before != 0
+            || queue[0].error !== 1'b0 || queue[0].waits != 0) begin
+          bad_states++;
+          $display("power-up state %0d, kind %0d: HREADYOUT low on %0d reset edges, %0d channel requests, %0d slave actions, first STATUS error %0b after %0d waits",
+                   state_value, kind_value, low_edges, requests_before, actions_before,
+                   queue[0].error, queue[0].waits);
+        end
+      end
+    end
+    check(bad_states == 0, $sformatf("%0d of 32 power-up states of the slave leave no defined state after the engine reset", bad_states));
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    clear_expected();
   endtask
 
   task automatic test_local_registers();
@@ -962,6 +1030,8 @@ module tb_top_ctl;
 
   initial begin
     hclk_cycles(2);
+    $display("%0t ps: power-up states", $time);
+    test_power_up_states();
     $display("%0t ps: engine reset", $time);
     test_engine_reset();
     $display("%0t ps: local registers", $time);
@@ -1001,7 +1071,7 @@ module tb_top_ctl;
   end
 
   initial begin
-    #(10_000_000);
+    #(15_000_000);
     $fatal(1, "top_ctl bench timed out");
   end
 
