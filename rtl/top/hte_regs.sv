@@ -204,6 +204,8 @@ module hte_regs (
   // STATUS[9] tells the outcome of the last start, clear or BIN write. A BIN
   // write hides a refusal that the channel side still shows, until the
   // channel side reports again (a CTRL request answered, or a step's end).
+  // The refusal pulse itself is read as well, because a STATUS read can
+  // follow the BIN write back to back and bin_refused_last is a cycle later.
   assign ctrl_request_done = channel_write_done && access_addr == ADDR_CTRL && wdata[1:0] != 2'b00;
 
   always_ff @(posedge hclk) begin
@@ -228,7 +230,7 @@ module hte_regs (
     status_word[5] = channel_in_reset;
     status_word[7] = bin_running;
     status_word[8] = bin;
-    status_word[STATUS_REFUSED] = (channel_status[STATUS_REFUSED] && !channel_refusal_hidden) || bin_refused_last;
+    status_word[STATUS_REFUSED] = (channel_status[STATUS_REFUSED] && !channel_refusal_hidden) || bin_refused_last || bin_refused;
   end
 
   // READ

@@ -705,11 +705,27 @@ module tb_top_ctl;
     check(data == 32'h0, "IRQ reads zero after clearing");
   endtask
 
+  // A refused BIN write shows in the STATUS read whose address phase is the
+  // write's data phase, which STATUS answers with no wait state.
+  task automatic refusal_seen_at_once(input string what);
+    queue.delete();
+    push(1'b1, ADDR_BIN, {31'd0, !bin});
+    push(1'b0, ADDR_STATUS, '0);
+    push(1'b0, ADDR_IRQ, '0);
+    start_queue();
+    run_queue();
+    check(queue[1].error === 1'b0 && queue[1].waits == 0 && queue[1].rdata[9] === 1'b1 && queue[1].rdata[7] === 1'b0,
+          $sformatf("%s: STATUS right after a refused BIN write reads 0x%08h after %0d waits", what, queue[1].rdata, queue[1].waits));
+    check(queue[2].rdata[3] === 1'b1, $sformatf("%s: IRQ after a refused BIN write reads 0x%08h", what, queue[2].rdata));
+    expect_write(ADDR_IRQ, 32'hF, "IRQ clear");
+  endtask
+
   task automatic test_bin_refused();
     logic [31:0] data;
     logic error;
     status_next[0] = 1'b1;
     hclk_cycles(8);
+    refusal_seen_at_once("step");
     expect_write(ADDR_BIN, 32'h1, "BIN write during a step");
     hclk_cycles(4);
     read_word(ADDR_STATUS, data, error);
@@ -883,6 +899,7 @@ module tb_top_ctl;
 
     // In reset: hclk registers work, channel transfers answer ERROR
     wait_status(5, 1'b1, 10, "channel reset seen");
+    refusal_seen_at_once("channel reset");
     expect_read(ADDR_ID, 32'h4854_4531, "ID during the channel reset");
     read_word(ADDR_RANGE, data, error);
     check(error === 1'b1, "a channel transfer during the reset answers ERROR");
