@@ -11,7 +11,7 @@ include model/murphi/model.mk
 
 # UNIT BENCHES
 # Each bench runs in Verilator from the repository root and fails on a non-zero exit.
-UNIT_BENCHES := pc_control hte_channel hte_clk_mux top_core top_ctl
+UNIT_BENCHES := pc_control hte_channel hte_clk_mux top_core top_ctl cdc_bridge
 pc_control_TOP := tb_pc_control
 pc_control_FILES := tests/unit/pc_control/files.f
 hte_channel_TOP := tb_hte_channel
@@ -22,6 +22,8 @@ top_core_TOP := tb_hte_top_core
 top_core_FILES := tests/unit/top_core/files.f
 top_ctl_TOP := tb_top_ctl
 top_ctl_FILES := tests/unit/top_ctl/files.f
+cdc_bridge_TOP := tb_cdc_bridge
+cdc_bridge_FILES := tests/unit/cdc_bridge/files.f
 UNIT_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/100fs -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))

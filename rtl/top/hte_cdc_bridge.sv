@@ -178,6 +178,9 @@ module hte_cdc_bridge (
   // the block, then takes the request phase as it stands without running it.
   // The extra cycle covers a request toggled in the same hclk cycle as the
   // block was seen, whose synchronizer may resolve one cycle later.
+  // The acknowledge phase is kept through the reset and changes only with
+  // that copy, because the hclk side may see it before the block and would
+  // then take the reset for an answer.
   assign accept = channel_state == CHANNEL_IDLE && request_seen != acknowledge && !channel_hold;
 
   always_ff @(posedge clk) begin
@@ -185,15 +188,14 @@ module hte_cdc_bridge (
       channel_state <= CHANNEL_DRAIN;
       blocked <= 1'b1;
       blocked_echo_delayed <= 1'b0;
-      acknowledge <= 1'b0;
       bus_req <= 1'b0;
     end else begin
       bus_req <= accept;
       blocked_echo_delayed <= blocked_echo;
       case (channel_state)
         CHANNEL_DRAIN: begin
-          acknowledge <= request_seen;
           if (blocked_echo_delayed) begin
+            acknowledge <= request_seen;
             blocked <= 1'b0;
             channel_state <= CHANNEL_IDLE;
           end

@@ -57,6 +57,7 @@ module hte_regs (
   localparam int IRQ_REFUSED = 3;
 
   logic [6:0] status_seen;
+  logic [6:0] status_previous;
   logic [9:0] channel_status;
   logic [2:0] toggle_seen;
   logic [2:0] toggle_previous;
@@ -102,6 +103,9 @@ module hte_regs (
                      || (in_program && channel_status[STATUS_STEP_ACTIVE] && decode_addr[11] == running_copy);
 
   // CHANNEL STATUS
+  // The levels are taken one register after the synchronizer, as the event
+  // toggles are, so the channel reset that clears them is always seen first
+  // and STATUS[0], [3] and [4] cannot fall before STATUS[5] rises.
   hte_sync #(
     .WIDTH(7)
   ) u_status_sync (
@@ -111,12 +115,16 @@ module hte_regs (
     .q(status_seen)
   );
 
+  always_ff @(posedge hclk) begin
+    status_previous <= status_seen;
+  end
+
   always_comb begin
     channel_status = '0;
     if (!channel_in_reset) begin
-      channel_status[4:0] = status_seen[4:0];
-      channel_status[6] = status_seen[5];
-      channel_status[9] = status_seen[6];
+      channel_status[4:0] = status_previous[4:0];
+      channel_status[6] = status_previous[5];
+      channel_status[9] = status_previous[6];
     end
   end
 

@@ -1,0 +1,284 @@
+// Unit bench of the register bridge and the STATUS levels under channel resets, with one synchronizer path late.
+module tb_cdc_bridge;
+
+  localparam int HCLK_HALF = 1250;          // ps
+  localparam int CLK_HALF = 455;
+  localparam int DRIVE = 200;               // bench outputs change this long after hclk rises
+  localparam int BLOCKED_DELAY = 200;       // blocked reaches its synchronizer this much later
+  localparam int TRIALS = 500;
+  localparam int RESET_STEP = 5;            // the reset moves by this much from trial to trial
+  localparam int LONG_DELAY = 40;           // channel cycles before the answer to the read in flight
+
+  // CLOCKS AND RESETS
+  logic hclk = 1'b0;
+  logic clk = 1'b0;
+  logic hrst = 1'b1;
+  logic rst_n = 1'b0;
+  logic chan_rst_n;
+  logic chan_rst;
+
+  always #(HCLK_HALF) hclk = !hclk;
+  always #(CLK_HALF) clk = !clk;
+
+  hte_rst_sync u_channel_reset_sync (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n_out(chan_rst_n)
+  );
+
+  assign chan_rst = !chan_rst_n;
+
+  // BRIDGE
+  logic start = 1'b0;
+  logic write = 1'b0;
+  logic [15:0] addr = '0;
+  logic [31:0] wdata = '0;
+  logic done;
+  logic done_error;
+  logic [31:0] done_rdata;
+  logic channel_in_reset;
+  logic channel_hold;
+  logic bus_req;
+  logic bus_we;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic bus_ack = 1'b0;
+  logic bus_err = 1'b0;
+  logic [31:0] bus_rdata = '0;
+
+  hte_cdc_bridge u_bridge (
+    .hclk(hclk),
+    .hrst(hrst),
+    .hold(1'b0),
+    .start(start),
+    .write(write),
+    .addr(addr),
+    .wdata(wdata),
+    .done(done),
+    .done_error(done_error),
+    .done_rdata(done_rdata),
+    .channel_in_reset(channel_in_reset),
+    .clk(clk),
+    .rst(chan_rst),
+    .channel_hold(channel_hold),
+    .bus_req(bus_req),
+    .bus_we(bus_we),
+    .bus_addr(bus_addr),
+    .bus_wdata(bus_wdata),
+    .bus_ack(bus_ack),
+    .bus_err(bus_err),
+    .bus_rdata(bus_rdata)
+  );
+
+  // LATE BLOCKED PATH
+  // The skew stays inside the crossing's bound, so the hclk side may see
+  // acknowledge and the status levels change an edge before blocked.
+  // The first stage is forced from a bench copy that samples the late level,
+  // because forcing the synchronizer's input would force blocked itself.
+  logic blocked_late = 1'b1;
+  logic blocked_stage1 = 1'b1;
+
+  always @(u_bridge.blocked) begin
+    blocked_late <= #(BLOCKED_DELAY) u_bridge.blocked;
+  end
+
+  always @(posedge hclk) begin
+    blocked_stage1 <= blocked_late;
+  end
+
+  initial begin
+    force u_bridge.u_blocked_sync.sync_stage1 = blocked_stage1;
+  end
+
+  // STATUS LEVELS
+  logic [9:0] status = '0;
+  logic bin_busy;
+
+  hte_regs u_regs (
+    .hclk(hclk),
+    .hrst(hrst),
+    .decode_addr(16'h0000),
+    .decode_local(),
+    .decode_error(),
+    .access_addr(16'h0000),
+    .local_write(1'b0),
+    .channel_write_done(1'b0),
+    .wdata(32'h0),
+    .local_rdata(),
+    .channel_in_reset(channel_in_reset),
+    .status(status),
+    .step_done_toggle(1'b0),
+    .clear_done_toggle(1'b0),
+    .refused_toggle(1'b0),
+    .bin(1'b0),
+    .bin_running(1'b0),
+    .bin_done(1'b0),
+    .bin_refused(1'b0),
+    .bin_request(),
+    .bin_request_value(),
+    .bin_busy(bin_busy),
+    .irq()
+  );
+
+  // CHANNEL-SIDE RESPONDER
+  // Every answer carries a new serial number, so stale data shows. A step
+  // stands active (STATUS[0]) from before each read in flight until the
+  // channel reset clears it.
+  bit step_active = 1'b0;
+  int long_delay = 0;
+  int response_wait = 0;
+  bit responding = 1'b0;
+  int unsigned serial = 0;
+  int bus_requests = 0;
+
+  always @(posedge clk) begin
+    bus_ack <= 1'b0;
+    if (chan_rst) begin
+      responding <= 1'b0;
+      status <= '0;
+    end else begin
+      status <= {9'd0, step_active};
+      if (bus_req) begin
+        bus_requests++;
+        responding <= 1'b1;
+        response_wait <= long_delay > 0 ? long_delay : 2;
+      end else if (responding) begin
+        if (response_wait == 0) begin
+          responding <= 1'b0;
+          serial++;
+          bus_ack <= 1'b1;
+          bus_err <= 1'b0;
+          bus_rdata <= 32'hD000_0000 + serial;
+        end else begin
+          response_wait <= response_wait - 1;
+        end
+      end
+    end
+  end
+
+  // HOST SIDE
+  task automatic transfer(input logic [15:0] address, output logic error, output logic [31:0] data);
+    start = 1'b1;
+    write = 1'b0;
+    addr = address;
+    @(posedge hclk);
+    #(DRIVE);
+    start = 1'b0;
+    while (!done) begin
+      @(posedge hclk);
+      #(DRIVE);
+    end
+    error = done_error;
+    data = done_rdata;
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    repeat (count) @(posedge hclk);
+    #(DRIVE);
+  endtask
+
+  // BIN_BUSY WATCH
+  // From the reset's assertion until the hclk side sees its end, a step or
+  // the reset always stands, so bin_busy must never fall.
+  bit watching = 1'b0;
+  int busy_drops = 0;
+
+  always @(posedge hclk) begin
+    if (watching && !bin_busy) begin
+      busy_drops++;
+    end
+  end
+
+  // TRIALS
+  int errors = 0;
+  int wrong_answers = 0;
+  int busy_trials = 0;
+
+  initial begin
+    logic error;
+    logic [31:0] data;
+    int unsigned serial_before;
+    int drops_before;
+
+    hclk_cycles(4);
+    rst_n = 1'b1;
+    hclk_cycles(4);
+    hrst = 1'b0;
+    while (channel_in_reset) begin
+      hclk_cycles(1);
+    end
+    hclk_cycles(4);
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      // An odd number of transfers, so acknowledge stands at 1
+      do begin
+        serial_before = serial;
+        transfer(16'h0004, error, data);
+        if (error || data != 32'hD000_0000 + serial_before + 1) begin
+          errors++;
+          $display("FAIL trial %0d: read before the reset gave 0x%08h (error %0b)", trial, data, error);
+        end
+      end while (u_bridge.request != 1'b1);
+
+      // The read in flight meets the reset during a step
+      step_active = 1'b1;
+      hclk_cycles(6);
+      long_delay = LONG_DELAY;
+      drops_before = busy_drops;
+      fork
+        begin
+          transfer(16'h0008, error, data);
+        end
+        begin
+          #(10_000 + trial * RESET_STEP);
+          rst_n = 1'b0;
+          step_active = 1'b0;
+          watching = 1'b1;
+        end
+      join
+      long_delay = 0;
+      if (error !== 1'b1) begin
+        wrong_answers++;
+        if (wrong_answers <= 5) begin
+          $display("FAIL trial %0d: the read met by the channel reset ended OKAY with 0x%08h", trial, data);
+        end
+      end
+
+      // Release, then a read completes with fresh data
+      hclk_cycles(8);
+      rst_n = 1'b1;
+      while (channel_in_reset) begin
+        @(posedge hclk);
+      end
+      watching = 1'b0;
+      hclk_cycles(2);
+      if (busy_drops != drops_before) begin
+        busy_trials++;
+        if (busy_trials <= 5) begin
+          $display("FAIL trial %0d: bin_busy fell for %0d hclk cycles at the channel reset", trial, busy_drops - drops_before);
+        end
+      end
+      serial_before = serial;
+      transfer(16'h000C, error, data);
+      if (error || data != 32'hD000_0000 + serial_before + 1) begin
+        errors++;
+        $display("FAIL trial %0d: read after the reset gave 0x%08h (error %0b)", trial, data, error);
+      end
+    end
+
+    $display("%0d of %0d reads met by the channel reset ended OKAY", wrong_answers, TRIALS);
+    $display("%0d of %0d channel resets let bin_busy fall", busy_trials, TRIALS);
+    errors += wrong_answers + busy_trials;
+    if (errors != 0) begin
+      $fatal(1, "cdc_bridge bench failed with %0d errors", errors);
+    end
+    $display("cdc_bridge bench passed");
+    $finish;
+  end
+
+  initial begin
+    #(200_000_000);
+    $fatal(1, "cdc_bridge bench timed out");
+  end
+
+endmodule
