@@ -258,6 +258,34 @@ module reset_tb;
     end
   endtask
 
+  // HREADYOUT must be high from the first hclk edge of hresetn, whatever the
+  // slave's state at power-up, and the host's first STATUS read answers OKAY
+  // with no wait state.
+  task automatic check_ready_in_reset(input int edges, input string phase);
+    int low_edges = 0;
+    repeat (edges) begin
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b1) begin
+        low_edges++;
+      end
+    end
+    if (low_edges != 0) begin
+      $display("FAIL %s: HREADYOUT low on %0d of %0d hclk edges", phase, low_edges, edges);
+      errors++;
+    end
+  endtask
+
+  task automatic first_status_read(input string phase);
+    logic [31:0] data;
+    logic error;
+    int unsigned waited;
+    u_master.transfer(1'b0, 16'h000C, 32'h0, 3'd2, 1'b0, data, error, waited);
+    if (error !== 1'b0 || waited != 0) begin
+      $display("FAIL %s: the first STATUS read gave 0x%08h (error %b) after %0d wait states", phase, data, error, waited);
+      errors++;
+    end
+  endtask
+
   // The channel domain answers only with its clock running, so a write and read-back of PC_MASK
   // proves that the channel clock came back.
   task automatic channel_round_trip(input logic [31:0] value, input string phase);
@@ -274,12 +302,13 @@ module reset_tb;
     scan_in = '0;
 
     // Engine reset: both resets together
-    repeat (20) @(posedge hclk);
+    check_ready_in_reset(20, "engine reset");
     check_known("engine reset");
     rst_n = 1'b1;
     hresetn = 1'b1;
     repeat (400) @(posedge hclk);
     check_known("after engine reset");
+    first_status_read("after engine reset");
     expect_register(16'h0000, 32'h48544531, "after engine reset");
     channel_round_trip(32'h0000_A5A5, "after engine reset");
 
