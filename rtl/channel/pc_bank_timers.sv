@@ -7,6 +7,7 @@ module pc_bank_timers
   input  logic [TIMING_PARAMS*TIMING_W-1:0] timing,
   input  logic [TIMING_PARAMS*TIMING_W-1:0] timing_max,
   input  logic [10:0] raaimt,
+  input  logic [1:0] sid_base,
 
   // ISSUE REGISTER
   input  logic issue_row_valid,
@@ -102,17 +103,12 @@ module pc_bank_timers
   assign rrefd_long = long_param[T_RREFD];
 
   // SHARED BANK LOADS
-  // One counter per bank runs from each row command. At an ACT it takes the
-  // largest of tRC, tRCD and tRAS, and tRCD and tRAS are read from it against
-  // thresholds. A PRE comes only after tRAS, when the count is at most
-  // act_start - tRAS, so loading no less than that at a PRE keeps tRC.
-  count_t act_start;
-  logic act_start_zero;
-
-  always_ff @(posedge clk) begin
-    act_start <= larger(larger(load_of(T_RC), load_of(T_RCD)), load_of(T_RAS));
-    act_start_zero <= load_of(T_RC) == '0 && load_of(T_RCD) == '0 && load_of(T_RAS) == '0;
-  end
+  // One counter per bank runs from each row command. An ACT loads the fixed
+  // ACT_START, and tRCD and tRAS are read from the count against thresholds
+  // below it, so a timing write moves the thresholds of every open row alike.
+  // A PRE comes only after tRAS, so loading at least tRC - tRAS at a PRE keeps
+  // tRC. ACT_START + 1 still fits the counter, for rcd_limit and ras_limit.
+  localparam count_t ACT_START = count_t'(2**W - 2);
 
   count_t rcd_threshold;                           // count at which tRCD has run out
   count_t ras_threshold;
@@ -124,27 +120,32 @@ module pc_bank_timers
   logic wr_load_zero;
 
   always_ff @(posedge clk) begin
-    rcd_threshold <= act_start - load[T_RCD];
-    ras_threshold <= act_start - load[T_RAS];
-    rcd_limit <= act_start - load[T_RCD] + 1'b1;
-    ras_limit <= act_start - load[T_RAS] + 1'b1;
-    pre_load <= larger(load[T_RP], act_start - load[T_RAS]);
-    pre_load_zero <= load_zero[T_RP] && act_start == load[T_RAS];
+    rcd_threshold <= ACT_START - load[T_RCD];
+    ras_threshold <= ACT_START - load[T_RAS];
+    rcd_limit <= ACT_START - load[T_RCD] + 1'b1;
+    ras_limit <= ACT_START - load[T_RAS] + 1'b1;
+    pre_load <= larger(load[T_RP], (load[T_RC] > load[T_RAS]) ? load[T_RC] - load[T_RAS] : '0);
+    pre_load_zero <= load_zero[T_RP] && load[T_RC] <= load[T_RAS];
     wr_load <= larger(load[T_WR], load[T_RTP]);
     wr_load_zero <= load_zero[T_WR] && load_zero[T_RTP];
   end
 
   // RECOVERY VALUES
+  // After a reset every bank counts as open from an ACT just issued, and the
+  // recovery PREA also waits for the largest bank load of both bins, which
+  // keeps every distance from a command before the reset.
   count_t recovery_act_first;
   count_t recovery_act_second;
   count_t recovery_act;
+  count_t recovery_pre_first;
   count_t recovery_pre;
 
   always_ff @(posedge clk) begin
     recovery_act_first <= larger(timing_max[T_RC*W +: W], timing_max[T_RFC_PB*W +: W]);
     recovery_act_second <= larger(timing_max[T_RFC_AB*W +: W], timing_max[T_RFM*W +: W]);
     recovery_act <= larger(recovery_act_first, recovery_act_second);
-    recovery_pre <= larger(timing_max[T_WR*W +: W], timing_max[T_RTP*W +: W]);
+    recovery_pre_first <= larger(larger(timing_max[T_WR*W +: W], timing_max[T_RTP*W +: W]), timing_max[T_RAS*W +: W]);
+    recovery_pre <= larger(recovery_pre_first, recovery_act);
   end
 
   // ISSUE DECODE
@@ -192,8 +193,8 @@ module pc_bank_timers
   always_comb begin
     case (issue_row_op)
       ROW_ACT: begin
-        row_load = act_start;
-        row_load_zero = act_start_zero;
+        row_load = ACT_START;
+        row_load_zero = 1'b0;
       end
       ROW_REFPB: begin
         row_load = load[T_RFC_PB];
@@ -254,7 +255,7 @@ module pc_bank_timers
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < BANK_TIMERS; i++) begin
-        act_count[i] <= recovery_act;
+        act_count[i] <= ACT_START;
         pre_count[i] <= recovery_pre;
       end
       bank_open <= '1;
@@ -316,24 +317,39 @@ module pc_bank_timers
     raa_threshold <= (raaimt == '0) ? RAA_W'(1) : raaimt;
   end
 
+  // A new SID_BASE puts other SIDs behind the timer sets, and the stack has
+  // kept their counts. Every bank then reads as due until its next RFMpb.
+  logic [1:0] sid_base_last;
+  logic [BANK_TIMERS-1:0] raa_unknown;
+
   always_ff @(posedge clk) begin
+    sid_base_last <= sid_base;
     for (int i = 0; i < BANK_TIMERS; i++) begin
       if (rst) begin
         raa_count[i] <= '0;
+        raa_unknown[i] <= 1'b0;
       end else if (row_rfmpb && row_target[i]) begin
         raa_count[i] <= '0;
-      end else if (row_act && row_target[i]) begin
-        raa_count[i] <= raa_incremented;
+        raa_unknown[i] <= 1'b0;
+      end else begin
+        if (row_act && row_target[i]) begin
+          raa_count[i] <= raa_incremented;
+        end
+        if (sid_base != sid_base_last) begin
+          raa_unknown[i] <= 1'b1;
+        end
       end
     end
   end
 
+  // The RFMpb in the issue register clears the bank's bit for the next cycle,
+  // since its count is reset only by the same edge.
   always_ff @(posedge clk) begin
     for (int i = 0; i < BANK_TIMERS; i++) begin
       if (rst) begin
         rfm_due_bank[i] <= 1'b0;
       end else begin
-        rfm_due_bank[i] <= raa_count[i] >= raa_threshold;
+        rfm_due_bank[i] <= (raa_count[i] >= raa_threshold || raa_unknown[i]) && !(row_rfmpb && row_target[i]);
       end
     end
   end
@@ -346,7 +362,7 @@ module pc_bank_timers
     end else if (row_rfmpb && issue_row_index == rfm_lookup_index) begin
       rfm_due_at_lookup <= 1'b0;
     end else begin
-      rfm_due_at_lookup <= raa_count[rfm_lookup_index] >= raa_threshold;
+      rfm_due_at_lookup <= raa_count[rfm_lookup_index] >= raa_threshold || raa_unknown[rfm_lookup_index];
     end
   end
 
@@ -476,6 +492,24 @@ module pc_bank_timers
     end
   end
 
+  // ACT DISTANCES FOR IDLE
+  // The counter of an open bank starts from ACT_START, so the idle check takes
+  // the end of tRC, tRCD and tRAS of every open row from one counter that
+  // follows the latest of them.
+  count_t act_quiet_load;
+  count_t act_quiet_count;
+
+  always_ff @(posedge clk) begin
+    act_quiet_load <= larger(larger(load[T_RC], load[T_RCD]), load[T_RAS]);
+    if (rst) begin
+      act_quiet_count <= recovery_pre;
+    end else if (row_act) begin
+      act_quiet_count <= larger(decrement(act_quiet_count), act_quiet_load);
+    end else begin
+      act_quiet_count <= decrement(act_quiet_count);
+    end
+  end
+
   // IDLE
   // Taken from the counters a cycle late, away from the issue register.
   logic banks_quiet;
@@ -485,14 +519,14 @@ module pc_bank_timers
   always_comb begin
     banks_quiet = 1'b1;
     for (int i = 0; i < BANK_TIMERS; i++) begin
-      banks_quiet &= act_count[i] == '0 && pre_count[i] == '0;
+      banks_quiet &= (bank_open[i] || act_count[i] == '0) && pre_count[i] == '0;
     end
     groups_quiet = 1'b1;
     for (int g = 0; g < GROUPS; g++) begin
       groups_quiet &= ccd_l_count[g] == '0 && wtr_l_count[g] == '0 && rrd_l_count[g] == '0;
     end
     channel_quiet = ccd_s_count == '0 && wtr_s_count == '0 && rtw_count == '0 && rrd_s_count == '0
-                    && rrefd_count == '0;
+                    && rrefd_count == '0 && act_quiet_count == '0;
     for (int k = 0; k < 4; k++) begin
       channel_quiet &= faw_count[k] == '0;
     end

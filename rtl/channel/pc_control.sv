@@ -137,6 +137,8 @@ module pc_control
   logic [2*DEPTH-1:0][TIMER_INDEX_W-1:0] queued_index;
   logic queues_empty;
   logic [DEPTH-1:0] queued_act;
+  logic [DEPTH-1:0] queued_prea;
+  logic [DEPTH-1:0][MARK_W-1:0] queued_last;                 // low bits of the last column of a PREA
 
   assign row_push_field = (row.op == ROW_ACT) ? SEQ_W'(row.row) : row.last_col_seq;
 
@@ -158,6 +160,8 @@ module pc_control
       queued_valid[i] = row_entry_valid[i] && row_entry[i][SEQ_W +: ROW_OP_W] != ROW_PREA;
       queued_index[i] = row_entry[i][SEQ_W + ROW_OP_W +: TIMER_INDEX_W];
       queued_act[i] = row_entry_valid[i] && row_entry[i][SEQ_W +: ROW_OP_W] == ROW_ACT;
+      queued_prea[i] = row_entry_valid[i] && row_entry[i][SEQ_W +: ROW_OP_W] == ROW_PREA;
+      queued_last[i] = row_entry[i][MARK_W-1:0];
       queued_valid[DEPTH+i] = col_entry_valid[i] && !col_ghost[i];
       queued_index[DEPTH+i] = col_word_index[i];
     end
@@ -203,6 +207,7 @@ module pc_control
     .timing(timing),
     .timing_max(timing_max),
     .raaimt(raaimt),
+    .sid_base(sid_base),
     .issue_row_valid(issue_row_valid),
     .issue_row_op(issue_row.op),
     .issue_row_index(issue_row_index),
@@ -318,6 +323,8 @@ module pc_control
     .row_head_index(row_head_index),
     .row_head_mark(row_head_mark),
     .row_pop(row_pop),
+    .row_entry_prea(queued_prea),
+    .row_entry_last(queued_last),
     .col_head_valid(col_entry_valid[0]),
     .col_head_hit(col_entry_hit[0]),
     .col_head_ghost(col_ghost[0]),

@@ -18,6 +18,8 @@ module pc_scheduler
   input  logic [TIMER_INDEX_W-1:0] row_head_index,
   input  logic [MARK_W-1:0] row_head_mark,                  // columns received before it, modulo 2^MARK_W
   output logic row_pop,
+  input  logic [QUEUE_DEPTH-1:0] row_entry_prea,
+  input  logic [QUEUE_DEPTH-1:0][MARK_W-1:0] row_entry_last,   // low bits of last_col_seq
 
   // COLUMN QUEUE
   input  logic col_head_valid,
@@ -111,6 +113,7 @@ module pc_scheduler
   logic col_is_rd;
   logic col_same_group;
   logic col_blocked_by_issue;
+  logic col_behind_prea;
   logic col_go;
 
   assign col_head = col_entry[0];
@@ -127,7 +130,7 @@ module pc_scheduler
                                 || issued_prea
                                 || (issued_pre && issue_row_index == col_index);
 
-  assign col_go = run && col_head_valid && !col_head_ghost && col_head_hit && ready_col[col_index]
+  assign col_go = run && col_head_valid && !col_head_ghost && col_head_hit && !col_behind_prea && ready_col[col_index]
                   && ccd_s_ok && ccd_l_ok[col_group]
                   && (col_is_rd ? (wtr_s_ok && wtr_l_ok[col_group] && !fail_hold) : rtw_ok)
                   && !col_blocked_by_issue;
@@ -156,7 +159,7 @@ module pc_scheduler
   assign row_is_pre = row_head.op == ROW_PRE;
   assign row_is_prea = row_head.op == ROW_PREA;
   assign issue_same_bank = issued_bank_command && issue_row_index == row_head_index;
-  assign col_head_open = col_head_valid && !col_head_ghost && col_head_hit;
+  assign col_head_open = col_head_valid && !col_head_ghost && col_head_hit && !col_behind_prea;
 
   assign act_go = row_is_act && rfm_known && !rfm_due && ready_closed[row_head_index]
                   && rrd_s_ok && rrd_l_ok[row_group] && (issued_act ? faw_ok_after_act : faw_ok)
@@ -172,7 +175,7 @@ module pc_scheduler
                   && !(issued_act && issue_row_index == row_head_index)
                   && !(col_head_open && col_index == row_head_index);
 
-  assign prea_go = row_is_prea && all_pre_ready && seq_ok && !issue_col_valid && !issued_act && !col_head_open;
+  assign prea_go = row_is_prea && all_pre_ready && seq_ok && !issue_col_valid && !issued_act;
 
   assign head_go = run && row_head_valid && (act_go || pre_go || prea_go);
 
@@ -183,8 +186,23 @@ module pc_scheduler
   assign refab_go = ((run && refab_owed && queues_empty) || recovery_refab)
                     && all_closed_ready && !issue_row_valid && !issue_col_valid;
 
+  // The candidate lags the count by two cycles, so an RFMpb issued in the last
+  // cycle can still show its bank as due.
+  logic rfm_issued_last;
+  logic [TIMER_INDEX_W-1:0] rfm_issued_last_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rfm_issued_last <= 1'b0;
+    end else begin
+      rfm_issued_last <= issue_row_valid && issue_row.op == ROW_RFMPB;
+    end
+    rfm_issued_last_index <= issue_row_index;
+  end
+
   assign rfm_early_go = run && rfm_early_valid && ready_closed[rfm_early_index]
                         && !(issued_bank_command && issue_row_index == rfm_early_index)
+                        && !(rfm_issued_last && rfm_issued_last_index == rfm_early_index)
                         && !issued_prea && !issued_refab;
 
   assign recovery_prea_go = recovery_prea && all_pre_ready && !issue_row_valid && !issue_col_valid;
@@ -231,7 +249,7 @@ module pc_scheduler
   end
 
   assign row_pop = head_pick;
-  assign col_pop = col_go || (run && col_head_valid && col_head_ghost);
+  assign col_pop = col_go || (run && col_head_valid && col_head_ghost && !col_behind_prea);
 
   // ISSUE REGISTER
   always_ff @(posedge clk) begin
@@ -283,8 +301,27 @@ module pc_scheduler
 
   assign row_push_mark = cols_received + MARK_W'(col_push);
 
+  // FENCE OF QUEUED PREAS
+  // A column whose sequence number is after the last column of a queued PREA
+  // waits for that PREA, ghost or not. A column before it is at most a queue
+  // depth behind, so the low bits of the distance are enough.
+  logic [QUEUE_DEPTH-1:0] prea_fence;
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      logic [MARK_W-1:0] distance;
+
+      distance = col_head.seq[MARK_W-1:0] - row_entry_last[e];
+      prea_fence[e] = row_entry_prea[e] && !distance[MARK_W-1] && distance != '0;
+    end
+  end
+
+  assign col_behind_prea = |prea_fence;
+
   // The PRE condition and the RFM lookup are registered for the head, so a new head
-  // waits one cycle for them.
+  // waits one cycle for them. A PREA whose fence holds the column queue head has
+  // every column before it issued, even when a later column reached the queue
+  // no later than the PREA and so counts in its mark.
   logic [SEQ_W-1:0] seq_distance;
   logic [MARK_W-1:0] mark_distance;
   logic column_issued;
@@ -303,7 +340,8 @@ module pc_scheduler
       rfm_known <= row_head_valid && !head_pick;
       seq_ok <= row_head_valid && !head_pick
                 && ((row_is_pre && column_issued)
-                    || (row_is_prea && columns_before_issued && (!epoch_valid || column_issued)));
+                    || (row_is_prea && columns_before_issued && (!epoch_valid || column_issued))
+                    || prea_fence[0]);
     end
   end
 

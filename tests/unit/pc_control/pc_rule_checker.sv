@@ -26,6 +26,7 @@ module pc_rule_checker
 );
 
   localparam int GROUPS = BANK_TIMERS / 4;
+  localparam int STACK_BANKS = (1 << SID_W) * BANKS_PER_SID;
   localparam longint LONG_AGO = -1000000;
 
   typedef struct {
@@ -64,7 +65,8 @@ module pc_rule_checker
   longint last_refpb [BANK_TIMERS];
   longint last_rfm [BANK_TIMERS];
   longint last_refresh [BANK_TIMERS];
-  int activations [BANK_TIMERS];
+  int activations [STACK_BANKS];                  // kept per SID and bank of the stack, whatever SID_BASE says
+  logic rfm_unused [STACK_BANKS];                 // RFMpb with no ACT after it
   longint last_col;
   longint last_col_group [GROUPS];
   longint last_rd_any;
@@ -97,7 +99,10 @@ module pc_rule_checker
       last_refpb[b] = LONG_AGO;
       last_rfm[b] = LONG_AGO;
       last_refresh[b] = LONG_AGO;
-      activations[b] = 0;
+    end
+    for (int k = 0; k < STACK_BANKS; k++) begin
+      activations[k] = 0;
+      rfm_unused[k] = 1'b0;
     end
     for (int g = 0; g < GROUPS; g++) begin
       last_col_group[g] = LONG_AGO;
@@ -122,6 +127,33 @@ module pc_rule_checker
     return (value == 0) ? 1 : value;
   endfunction
 
+  // TIMING WRITES
+  // A distance that spans a change of its parameter needs only the smaller of the values in
+  // effect, so each change keeps the set that it replaced.
+  typedef struct {
+    longint changed;
+    logic [TIMING_PARAMS*TIMING_W-1:0] previous;
+  } timing_change_t;
+
+  timing_change_t timing_changes [$];
+  logic [TIMING_PARAMS*TIMING_W-1:0] timing_seen;
+
+  function automatic int param_since(input longint since, input int p);
+    int value;
+    value = param(p);
+    for (int i = timing_changes.size() - 1; i >= 0 && timing_changes[i].changed > since; i--) begin
+      int earlier;
+      earlier = int'(timing_changes[i].previous[p*TIMING_W +: TIMING_W]);
+      if (earlier == 0) earlier = 1;
+      if (earlier < value) value = earlier;
+    end
+    return value;
+  endfunction
+
+  function automatic int stack_bank(input logic [SID_W-1:0] sid, input logic [BANK_W-1:0] bank);
+    return int'(sid) * BANKS_PER_SID + int'(bank);
+  endfunction
+
   function automatic int timer_index(input logic [SID_W-1:0] sid, input logic [BANK_W-1:0] bank);
     return int'(SID_W'(sid - sid_base)) * BANKS_PER_SID + int'(bank);
   endfunction
@@ -136,8 +168,8 @@ module pc_rule_checker
   endtask
 
   task automatic at_least(input longint since, input int p, input string rule);
-    if (now - since < longint'(param(p))) begin
-      fail($sformatf("%s: %0d cycles, needs %0d", rule, now - since, param(p)));
+    if (now - since < longint'(param_since(since, p))) begin
+      fail($sformatf("%s: %0d cycles, needs %0d", rule, now - since, param_since(since, p)));
     end
   endtask
 
@@ -182,8 +214,11 @@ module pc_rule_checker
         if (last_act_bank != b) at_least(last_act_any, T_RRD_S, "tRRD_S");
         if (last_act_group_bank[g] != b) at_least(last_act_group[g], T_RRD_L, "tRRD_L");
         if (act_times.size() >= 4) at_least(act_times[act_times.size() - 4], T_FAW, "tFAW");
-        activations[b]++;
-        if (activations[b] > int'(raaimt)) fail($sformatf("bank %0d over RAAIMT without RFMpb", b));
+        activations[stack_bank(command.sid, command.bank)]++;
+        rfm_unused[stack_bank(command.sid, command.bank)] = 1'b0;
+        if (activations[stack_bank(command.sid, command.bank)] > int'(raaimt)) begin
+          fail($sformatf("SID %0d bank %0d over RAAIMT without RFMpb", command.sid, command.bank));
+        end
         act_times.push_back(now);
         if (act_times.size() > 4) void'(act_times.pop_front());
         bank_open[b] = 1'b1;
@@ -226,7 +261,11 @@ module pc_rule_checker
         if (bank_open[b]) fail($sformatf("RFMpb to open bank %0d", b));
         at_least(last_pre[b], T_RP, $sformatf("tRP to RFMpb bank %0d", b));
         at_least(last_refab, T_RFC_AB, "tRFCab to RFMpb");
-        activations[b] = 0;
+        if (rfm_unused[stack_bank(command.sid, command.bank)]) begin
+          fail($sformatf("second RFMpb to SID %0d bank %0d with no ACT between", command.sid, command.bank));
+        end
+        activations[stack_bank(command.sid, command.bank)] = 0;
+        rfm_unused[stack_bank(command.sid, command.bank)] = 1'b1;
         last_rfm[b] = now;
       end
       ROW_REFAB: begin
@@ -273,6 +312,14 @@ module pc_rule_checker
     end
     last_col = now;
     last_col_group[g] = now;
+
+    // Within a step the sequence numbers rise, and a queued PREA names the last column before it.
+    foreach (rows_waiting[i]) begin
+      if (rows_waiting[i].word.op == ROW_PREA && $signed(SEQ_W'(command.seq - rows_waiting[i].word.last_col_seq)) > 0) begin
+        fail($sformatf("column %0d issued ahead of the PREA after column %0d", command.seq,
+                       rows_waiting[i].word.last_col_seq));
+      end
+    end
   endtask
 
   // STREAM ORDER
@@ -388,8 +435,24 @@ module pc_rule_checker
   endtask
 
   // EACH CYCLE
+  logic [1:0] sid_base_seen = '0;
+
   always @(posedge clk) begin
     now++;
+    if (!$isunknown(timing_seen) && timing !== timing_seen) begin
+      timing_change_t change;
+      change.changed = now;
+      change.previous = timing_seen;
+      timing_changes.push_back(change);
+      if (timing_changes.size() > 256) void'(timing_changes.pop_front());
+    end
+    timing_seen = timing;
+    // The counts of the SIDs that a new SID_BASE brings in are unknown to the PC, so an RFMpb
+    // may then go to a bank that had no ACT since its last one.
+    if (sid_base !== sid_base_seen) begin
+      for (int k = 0; k < STACK_BANKS; k++) rfm_unused[k] = 1'b0;
+    end
+    sid_base_seen = sid_base;
     if (!rst && drained) check_drained();
     extend_quiet(issue_row_valid, issue_row, issue_col_valid, issue_col);
     if (rst) begin

@@ -921,6 +921,130 @@ module tb_pc_control;
     run_cycles(400);
   endtask
 
+  // A column sent after a PREA hits a row that the PREA will close, once with the PREA at the head
+  // of the row queue and once behind an ACT that waits for tRC.
+  task automatic phase_prea_fence();
+    int prea_before;
+
+    $display("PHASE at %0d: columns sent after a PREA that waits", cycle);
+    prea_before = rules.count_prea;
+    send_row(ROW_ACT, 0, 3, 70, '0);
+    send_col(COL_WR, 0, 3, 70, 0);
+    send_row(ROW_PREA, 0, 0, 0, last_seq);
+    send_row(ROW_ACT, 0, 3, 70, '0);
+    send_col(COL_WR, 0, 3, 70, 1);
+    run_cycles(120);
+
+    send_row(ROW_ACT, 0, 8, 71, '0);
+    send_row(ROW_ACT, 0, 9, 71, '0);
+    send_col(COL_WR, 0, 8, 71, 2);
+    send_col(COL_WR, 0, 9, 71, 3);
+    send_row(ROW_PRE, 0, 8, 0, last_seq - 1'b1);
+    send_row(ROW_ACT, 0, 8, 72, '0);
+    send_row(ROW_PREA, 0, 0, 0, last_seq);
+    send_row(ROW_ACT, 0, 9, 71, '0);
+    send_col(COL_RD, 0, 9, 71, 4);
+    for (int b = 0; b < BANK_TIMERS; b++) open_row_of[b] = -1;
+    open_row_of[index_of(0, 3)] = 70;
+    open_row_of[index_of(0, 9)] = 71;
+    last_seq_of[index_of(0, 9)] = int'(last_seq);
+    step_end();
+    expect_true(rules.count_prea == prea_before + 3, "three PREAs");
+  endtask
+
+  // An RFMpb ahead of the queue head for a bank whose ACT waits for tFAW, with tRFM of one cycle.
+  // The checker refuses a second RFMpb to a bank with no ACT between.
+  task automatic phase_rfm_once();
+    int short_rfm [TIMING_PARAMS] = '{2, 0, 12, 34, 8, 17, 2, 6, 2, 8, 6, 11, 6, 39, 141, 266, 2, 0, 15, 15};
+    int rfm_before;
+
+    $display("PHASE at %0d: early RFMpb with tRFM of one cycle", cycle);
+    timing_setting = timing_set(short_rfm);
+    raaimt_setting = 11'd1;
+    run_cycles(4);
+    access(COL_RD, 1, 5, 500, 8);
+    step_end();
+    rfm_before = rfm_count;
+    for (int i = 0; i < 4; i++) begin
+      access(COL_RD, 0, 4 * i, 10677, 8);
+    end
+    access(COL_RD, 1, 5, 10677, 8);
+    step_end();
+    $display("  %0d RFMpb", rfm_count - rfm_before);
+    raaimt_setting = 11'd1024;
+    timing_setting = timing_set(HI);
+    run_cycles(400);
+  endtask
+
+  // The stack keeps the count of SID 1 bank 15 while SID_BASE moves it from timer set 31 to 15 and
+  // back. At RAAIMT 1 the first access leaves both counts at one, the access at base 1 adds a
+  // second ACT that set 31 does not see, and at RAAIMT 2 set 31 then allows another ACT.
+  task automatic phase_rfm_sid_base();
+    $display("PHASE at %0d: RAAIMT across a SID_BASE change", cycle);
+    raaimt_setting = 11'd1;
+    run_cycles(2);
+    access(COL_WR, 1, 15, 76, 0);
+    step_end();
+    raaimt_setting = 11'd1024;
+    sid_base_setting = 2'd1;
+    run_cycles(2);
+    generator_reset();
+    access(COL_WR, 1, 15, 77, 0);
+    step_end();
+    raaimt_setting = 11'd2;
+    sid_base_setting = 2'd0;
+    run_cycles(2);
+    generator_reset();
+    for (int r = 77; r <= 79; r++) begin
+      access(COL_WR, 1, 15, r, 0);
+    end
+    step_end();
+    raaimt_setting = 11'd1024;
+    run_cycles(20);
+  endtask
+
+  // tRC and tRAS written with larger values while rows are open, then the default again and a
+  // stretch of traffic longer than the largest value, so that the drained check sees one set.
+  logic timing_writes = 1'b0;
+  int timing_write_state = 3;
+  int timing_write_wait = 0;
+
+  always @(posedge clk) begin
+    if (timing_writes) begin
+      if (timing_write_wait > 0) begin
+        timing_write_wait--;
+      end else begin
+        int values [TIMING_PARAMS];
+
+        values = HI;
+        timing_write_state = timing_write_state * 1103515245 + 12345;
+        if (((timing_write_state >>> 20) & 1) == 0) values[T_RC] = 53 + ((timing_write_state >>> 8) & 32'hfff) % 68;
+        else values[T_RAS] = 37 + ((timing_write_state >>> 8) & 32'hfff) % 64;
+        timing_setting = timing_set(values);
+        timing_write_wait = 20 + ((timing_write_state >>> 4) & 32'hfff) % 61;
+      end
+    end
+  end
+
+  task automatic phase_timing_write();
+    $display("PHASE at %0d: tRC and tRAS written during row-fast traffic", cycle);
+    timing_writes = 1'b1;
+    for (int c = 0; c < 32; c++) begin
+      if (c == 20) begin
+        timing_writes = 1'b0;
+        timing_setting = timing_set(HI);
+      end
+      for (int r = 904; r <= 905; r++) begin
+        for (int bg = 0; bg < 4; bg++) begin
+          access(COL_WR, 0, bg * 4, r, c);
+          access(COL_RD, 0, bg * 4, r, c);
+        end
+      end
+    end
+    step_end();
+    run_cycles(200);
+  endtask
+
   // SEQUENCE
   initial begin
     rst_setting = 1'b1;
@@ -949,6 +1073,10 @@ module tb_pc_control;
     phase_reset_mid_traffic();
     phase_low_bin();
     phase_tight_timing();
+    phase_prea_fence();
+    phase_rfm_once();
+    phase_rfm_sid_base();
+    phase_timing_write();
 
     run_cycles(600);
     expect_true(drained, "drained after the last step");
