@@ -67,6 +67,8 @@ module hte_stack_model #(
   real rfm_ps [SLOTS];
   real refreshed_ps [SLOTS];
   int unsigned act_count [SLOTS];
+  logic rfm_unused [SLOTS];                               // RFMpb with no ACT after it
+  logic [1:0] sid_base_seen;
 
   // CHANNEL STATE
   real act_history [4];                                   // last four ACTs, oldest first
@@ -191,7 +193,9 @@ module hte_stack_model #(
       rfm_ps[slot] = NEVER;
       refreshed_ps[slot] = 0.0;
       act_count[slot] = 0;
+      rfm_unused[slot] = 1'b0;
     end
+    sid_base_seen = '0;
     for (int index = 0; index < 4; index++) act_history[index] = NEVER;
     for (int group = 0; group < GROUPS; group++) begin
       last_act_group_ps[group] = NEVER;
@@ -281,6 +285,7 @@ module hte_stack_model #(
           timing_fail("tRFCab, REFab to ACT", last_refab_ps, T_RFC_AB, sid, bank);
         end
         act_count[slot]++;
+        rfm_unused[slot] = 1'b0;
         if (act_count[slot] > int'(config_in.raaimt)) begin
           report($sformatf("RAAIMT, ACT %0d without RFMpb against %0d", act_count[slot], config_in.raaimt),
                  sid, bank);
@@ -341,8 +346,10 @@ module hte_stack_model #(
         if (too_soon(pre_ps[slot], T_RP)) begin
           timing_fail("tRP, PRE to RFMpb", pre_ps[slot], T_RP, sid, bank);
         end
+        if (rfm_unused[slot]) report("second RFMpb with no ACT between", sid, bank);
         rfm_ps[slot] = now_ps;
         act_count[slot] = 0;
+        rfm_unused[slot] = 1'b1;
         rfms++;
       end
       default: report($sformatf("row command with code %0d", command.op), sid, bank);
@@ -502,6 +509,12 @@ module hte_stack_model #(
       step_reads = 0;
       first_column_ps = NEVER;
       last_column_ps = NEVER;
+    end
+    // A new SID_BASE leaves the PC without the counts of the SIDs it brings in, so each bank may
+    // then get an RFMpb before its next ACT.
+    if (config_in.sid_base != sid_base_seen) begin
+      sid_base_seen = config_in.sid_base;
+      for (int slot = 0; slot < SLOTS; slot++) rfm_unused[slot] = 1'b0;
     end
     if (refresh_epoch != seen_epoch) begin
       seen_epoch = refresh_epoch;
