@@ -548,6 +548,7 @@ REFpb due against queued commands to its bank       waits; another bank of the r
 Maintenance request during a step                   generator pauses at its next row boundary (stall counted)
 Maintenance request with the generator stopped      served at once: every bank is closed after a step
 PRE queued before the last column of its row        waits until that column has issued and tRTP or tWR has run out
+PRE planned behind an ACT to another bank           goes first only if its last column comes before that ACT's address
 RD blocked by ``fail_hold``                         the PRE and ACT behind it in other banks still issue in order
 Column behind a PREA in the stream                  cannot occur: no column follows a PREA until it has issued everywhere
 REFpb owed against the row queue head               the REFpb goes first, at any owed count, to a bank no command waits for

@@ -1152,6 +1152,23 @@ module sabaean_hte_tb;
     check_step(1'b0);
   endtask
 
+  // COMMAND ORDER RUNS
+  // RUN: SHARED
+  // A row-fast write down and read up over two banks, then random programs whose elements share one range.
+  localparam int SHARED_PROGRAMS = 24;
+
+  task automatic run_shared();
+    engine_reset();
+    clear_bitmaps();
+    run_case("shared", "march", 0, 32'h0, 5000.0);
+    check_step(1'b0);
+    for (int index = 0; index < SHARED_PROGRAMS; index++) begin
+      run_case("shared", $sformatf("random%0d", index), index % 2, 32'(index % 2), 10000.0);
+      check_step(1'b0);
+      if (errors != 0) break;
+    end
+  endtask
+
   // MONITORS
   // Read issue per PC for the hold check, and REFpb per timer set for the round check.
   logic watch_reads = 1'b0;
@@ -1552,6 +1569,7 @@ module sabaean_hte_tb;
       "longstep": run_longstep();
       "lo": run_lo();
       "meet": run_meet();
+      "shared": run_shared();
       default: fail({"no run named ", test_name});
     endcase
     if (overflow_due) check_overflow();

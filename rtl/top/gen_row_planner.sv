@@ -76,7 +76,9 @@ module gen_row_planner
   logic [ROW_W-1:0] queue_row [ROW_QUEUE_DEPTH];
   logic [ROW_W-1:0] queue_open_row [ROW_QUEUE_DEPTH];
   logic [SEQ_W-1:0] queue_open_last [ROW_QUEUE_DEPTH];
+  logic [SEQ_W-1:0] queue_last [ROW_QUEUE_DEPTH];
   logic [ROW_QUEUE_DEPTH-1:0] queue_pre_due;  // the entry's PRE has still to go
+  logic [ROW_QUEUE_DEPTH-1:0] queue_pre_free; // the PRE's last column comes before the head's address
   logic [QUEUE_POINTER_W-1:0] queue_write;
   logic [QUEUE_POINTER_W-1:0] queue_read;
   logic [QUEUE_POINTER_W:0] queue_count;
@@ -104,6 +106,9 @@ module gen_row_planner
   logic window_full;
   logic [ID_W-1:0] blocked_id;
   logic blocked_hit;
+  logic [SEQ_W-1:0] head_last;
+  logic [SEQ_W-1:0] head_distance [ROW_QUEUE_DEPTH];
+  logic [SEQ_W-1:0] emit_distance;
 
   assign walk_id = {walk_sid, walk_bank};
 
@@ -129,6 +134,31 @@ module gen_row_planner
       queue_row[queue_write] <= emit_row;
       queue_open_row[queue_write] <= emit_open_row;
       queue_open_last[queue_write] <= emit_open_last;
+      queue_last[queue_write] <= emit_last;
+    end
+  end
+
+  // PRE ORDER
+  // A PRE passes the older ACTs only when its last column comes before the head's address. Columns go
+  // out before their ACTs leave the queue, so a PRE whose last column follows an ACT it passed would
+  // wait in the partition's in-order row queue for that ACT. The flags lag the head by a cycle, which
+  // only holds a PRE back, because the head moves forward.
+  assign head_last = queue_last[queue_read];
+  assign emit_distance = head_last - emit_open_last;
+
+  always_comb begin
+    for (int slot = 0; slot < ROW_QUEUE_DEPTH; slot++) begin
+      head_distance[slot] = head_last - queue_open_last[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < ROW_QUEUE_DEPTH; slot++) begin
+      if (emit_done && need_act && QUEUE_POINTER_W'(slot) == queue_write) begin
+        queue_pre_free[slot] <= queue_count != '0 && emit_distance != '0 && !emit_distance[SEQ_W-1];
+      end else begin
+        queue_pre_free[slot] <= head_distance[slot] != '0 && !head_distance[slot][SEQ_W-1];
+      end
     end
   end
 
@@ -143,7 +173,8 @@ module gen_row_planner
       for (int older = 0; older < age; older++) begin
         older_same_bank = older_same_bank | (queue_id[queue_read + QUEUE_POINTER_W'(older)] == queue_id[slot]);
       end
-      if (!pre_found && age < int'(queue_count) && queue_pre_due[slot] && !older_same_bank) begin
+      if (!pre_found && age < int'(queue_count) && queue_pre_due[slot] && !older_same_bank
+          && (age == 0 || queue_pre_free[slot])) begin
         pre_found = 1'b1;
         pre_slot = slot;
       end
