@@ -555,13 +555,14 @@ REFpb owed against the row queue head               the REFpb goes first, at any
 RFMpb due for an ACT behind other row commands      goes once the bank is closed, in a cycle that the head leaves free
 =================================================== ==================================================================
 
-The generator sends no column after a PREA until that PREA has issued in
-every enabled PC: a step starts only once every partition has drained, and
-after maintenance the generator resumes only on the acknowledgements. A
-column that passed a PREA would leave the PRE and PREA behind it waiting for
-a sequence number that never comes. In the issue-register compare a PREA
-counts as a command to every bank. An owed REFab with every bank closed goes
-ahead of the row queue head.
+A PC returns a row credit when the word leaves its row queue. After a
+maintenance PREA the generator resumes only when every PC that asked has
+acknowledged and every enabled PC holds all its row credits again, so the
+PREA has issued everywhere before the next column is sent. A step starts only
+once every partition has drained. A column that passed a PREA would leave the
+PRE and PREA behind it waiting for a sequence number that never comes. In the
+issue-register compare a PREA counts as a command to every bank. An owed
+REFab with every bank closed goes ahead of the row queue head.
 
 Figures
 -------

@@ -49,7 +49,17 @@ def shared(directory):
                  max_words=2)
 
 
-RUNS = (shared,)
+# STAGGERED REFRESH
+# One bank, eight rows of sixteen columns, written column-fast while all-bank refresh falls due in the
+# channels at different moments.
+def staggered(directory):
+    run = Run(directory, "staggered")
+    area = ref.AddressRange(bg_last=0, ba_last=0, row_first=500, row_last=507, col_last=15)
+    run.step("rows", [ref.elem(ref.ORDER_COLUMN_FAST, 0, write_op(ref.PAT_ROW_STRIPE)), ref.end()], [area],
+             bitmap_pcs=[])
+
+
+RUNS = (shared, staggered)
 
 
 def main():

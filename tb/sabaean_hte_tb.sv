@@ -1169,6 +1169,50 @@ module sabaean_hte_tb;
     end
   endtask
 
+  // REFRESH WINDOWS BELOW T_MIN
+  // No refresh window is bounded for a tick below T_min, so a run there has the stack models restart
+  // their windows every 100 ns and checks the steps' progress instead.
+  logic restart_windows = 1'b0;
+
+  task automatic restart_windows_on();
+    restart_windows = 1'b1;
+    fork
+      while (restart_windows) begin
+        refresh_epoch++;
+        #100;
+      end
+    join_none
+  endtask
+
+  // RUN: STAGGERED
+  // All-bank refresh is enabled one channel after another, so the REFabs of the channels fall due at
+  // different moments, and the step is started again after each end.
+  task automatic staggered_steps(logic [12:0] tick, int steps);
+    refresh_epoch++;
+    reg_write(REG_REFRESH_TICK, 32'(tick));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_write(channel_register(channel, CFG_REFRESH), 32'(8 << 2) | 32'h2 | 32'h1);
+    end
+    refresh_epoch++;
+    for (int index = 0; index < steps; index++) begin
+      run_case("staggered", "rows", 0, 32'h0, 20000.0);
+      check_step(1'b0);
+      if (errors != 0) break;
+    end
+  endtask
+
+  task automatic run_staggered();
+    engine_reset();
+    clear_bitmaps();
+    restart_windows_on();
+    staggered_steps(13'd16, 3);
+    restart_windows = 1'b0;
+    if (errors != 0) return;
+    engine_reset();
+    clear_bitmaps();
+    staggered_steps(13'd89, 6);
+  endtask
+
   // MONITORS
   // Read issue per PC for the hold check, and REFpb per timer set for the round check.
   logic watch_reads = 1'b0;
@@ -1570,6 +1614,7 @@ module sabaean_hte_tb;
       "lo": run_lo();
       "meet": run_meet();
       "shared": run_shared();
+      "staggered": run_staggered();
       default: fail({"no run named ", test_name});
     endcase
     if (overflow_due) check_overflow();

@@ -72,6 +72,7 @@ module gen_engine
   logic [PCS-1:0] maint_req_last;
   logic [PCS-1:0] maint_pending;
   logic maint_open;
+  logic maint_done;
   logic priming;
   logic resuming;                    // the priming after maintenance, to the shorter lead
   logic [5:0] prime_count;
@@ -325,7 +326,7 @@ module gen_engine
   assign prea_now = (state == PAUSE_CLOSE || state == END_CLOSE) && !rows_pending && row_credit_ok;
   assign row_taken = planner_row_valid | prea_now;
   assign walkers_cancel = state == END_CLOSE && prea_now;
-  assign rewind = state == PAUSE_WAIT && !maint_open && !stopping && !cw_finished;
+  assign rewind = state == PAUSE_WAIT && maint_done && !stopping && !cw_finished;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -379,7 +380,7 @@ module gen_engine
       PAUSE_WAIT: begin
         if (stopping || cw_finished) begin
           state_next = END_DRAIN;
-        end else if (!maint_open) begin
+        end else if (maint_done) begin
           state_next = RUN;
         end
       end
@@ -432,6 +433,10 @@ module gen_engine
   end
 
   assign maint_open = maint_pending != '0;
+
+  // The PREA has left every row queue once every enabled PC holds all its row credits again. A PC that
+  // did not ask may still hold it behind its own work, and a column sent before then could pass it.
+  assign maint_done = !maint_open && row_credits_back;
 
   // STREAM WORDS
   always_comb begin
