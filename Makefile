@@ -42,7 +42,7 @@ $(foreach bench,$(UNIT_BENCHES),$(eval $(call UNIT_RULE,$(bench))))
 
 # DIRECTED RUNS OF THE TOP-LEVEL BENCH
 # Runs of the sign-off bench that the sign-off run list leaves out, from one build. Each must end in BENCH PASS.
-REGRESS_RUNS := shared staggered
+REGRESS_RUNS := shared staggered starve
 REGRESS_BUILD := $(BUILD_DIR)/regress
 
 .PHONY: regress

@@ -545,7 +545,7 @@ Channel-domain transfer during a bin switch         waits and completes after th
 Program SRAM load while the other runs              allowed; a transfer to the running program gets ERROR
 CTRL start, clear or BIN write while busy           refused, STATUS[9] and IRQ[3] set (BIN also during a switch)
 REFpb due against queued commands to its bank       waits; another bank of the round is refreshed first
-Maintenance request during a step                   generator pauses at its next row boundary (stall counted)
+Maintenance request during a step                   generator finishes its address and sends PREA (stall counted)
 Maintenance request with the generator stopped      served at once: every bank is closed after a step
 PRE queued before the last column of its row        waits until that column has issued and tRTP or tWR has run out
 PRE planned behind an ACT to another bank           goes first only if its last column comes before that ACT's address
@@ -555,14 +555,16 @@ REFpb owed against the row queue head               the REFpb goes first, at any
 RFMpb due for an ACT behind other row commands      goes once the bank is closed, in a cycle that the head leaves free
 =================================================== ==================================================================
 
-A PC returns a row credit when the word leaves its row queue. After a
-maintenance PREA the generator resumes only when every PC that asked has
-acknowledged and every enabled PC holds all its row credits again, so the
-PREA has issued everywhere before the next column is sent. A step starts only
-once every partition has drained. A column that passed a PREA would leave the
-PRE and PREA behind it waiting for a sequence number that never comes. In the
-issue-register compare a PREA counts as a command to every bank. An owed
-REFab with every bank closed goes ahead of the row queue head.
+When no column has been sent since the last resume, a maintenance pause first
+sends the addresses up to the first whose ACT the generator still holds, so
+that each stall moves the step on. A PC returns a row credit when the word
+leaves its row queue. After the PREA the generator resumes only when every PC
+that asked has acknowledged and every enabled PC holds all its row credits
+again, so the PREA has issued everywhere before the next column is sent. A
+step starts only once every partition has drained. A column that passed a
+PREA would leave the PRE and PREA behind it waiting for a sequence number that
+never comes. In the issue-register compare a PREA counts as a command to every
+bank. An owed REFab with every bank closed goes ahead of the row queue head.
 
 Figures
 -------

@@ -59,7 +59,16 @@ def staggered(directory):
              bitmap_pcs=[])
 
 
-RUNS = (shared, staggered)
+# STARVED STEP
+# Sixteen banks at RAAIMT 1, so every ACT waits for an RFMpb, under all-bank refresh every 544 cycles.
+def starve(directory):
+    run = Run(directory, "starve")
+    area = ref.AddressRange(row_first=15014, row_last=15016, col_last=2)
+    run.step("march", [ref.elem(ref.ORDER_ROW_FAST, 0, write_op(ref.PAT_CHECKER)), ref.end()], [area],
+             bitmap_pcs=[])
+
+
+RUNS = (shared, staggered, starve)
 
 
 def main():

@@ -1213,6 +1213,25 @@ module sabaean_hte_tb;
     staggered_steps(13'd89, 6);
   endtask
 
+  // RUN: STARVE
+  // Every ACT waits for an RFMpb, and a REFab is owed every 544 cycles, so every stall must still let
+  // columns issue. The step starts 475 ns after the tick write, a phase at which each stall lasts one
+  // REFab interval.
+  task automatic run_starve();
+    engine_reset();
+    clear_bitmaps();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_write(channel_register(channel, CFG_RFM), 32'd1);
+    end
+    restart_windows_on();
+    set_refresh(32'(8 << 2) | 32'h2 | 32'h1, 13'd17, 13'd0);
+    #475;
+    run_case("starve", "march", 0, 32'h0, 100000.0);
+    restart_windows = 1'b0;
+    check_step(1'b0);
+    $display("bench %s: %0d REFab and %0d RFMpb at PC 0", test_name, refabs[0], rfms[0]);
+  endtask
+
   // MONITORS
   // Read issue per PC for the hold check, and REFpb per timer set for the round check.
   logic watch_reads = 1'b0;
@@ -1615,6 +1634,7 @@ module sabaean_hte_tb;
       "meet": run_meet();
       "shared": run_shared();
       "staggered": run_staggered();
+      "starve": run_starve();
       default: fail({"no run named ", test_name});
     endcase
     if (overflow_due) check_overflow();

@@ -73,6 +73,8 @@ module gen_engine
   logic [PCS-1:0] maint_pending;
   logic maint_open;
   logic maint_done;
+  logic drain_primed;                // the pause met the priming
+  logic drain_opened;
   logic priming;
   logic resuming;                    // the priming after maintenance, to the shorter lead
   logic [5:0] prime_count;
@@ -118,6 +120,7 @@ module gen_engine
   logic planner_row_valid;
   stream_row_t planner_row_word;
   logic address_ready;
+  logic address_opened;
   logic address_issued;
   logic lead_ready;
   logic rows_pending;
@@ -286,6 +289,7 @@ module gen_engine
     .rows_pending(rows_pending),
     .address_issued(address_issued),
     .address_ready(address_ready),
+    .address_opened(address_opened),
     .lead_ready(lead_ready),
     .resume_ready(resume_ready)
   );
@@ -319,8 +323,19 @@ module gen_engine
   // Columns begin only once the row planner has a lead, or after a bounded wait, so that ACTs run ahead of
   // their columns. For maintenance and at the end, the column walker only finishes the address it has
   // started. Addresses planned beyond it are dropped, and the row walker restarts from its position after
-  // the maintenance.
-  assign col_allowed = (columns_running & ~priming) | ((columns_draining | columns_ending) & ~cw_op_first);
+  // the maintenance. A request that meets the priming would find no column sent since the last resume, so
+  // that pause also sends every address whose ACT has left the planner. Otherwise it stops at the next
+  // address, because the maintenance stall leaves no room for more columns.
+  assign col_allowed = (columns_running & ~priming) | (columns_draining & (~cw_op_first | drain_opened))
+                     | (columns_ending & ~cw_op_first);
+  assign drain_opened = drain_primed & address_opened;
+
+  always_ff @(posedge clk) begin
+    if (state == RUN) begin
+      drain_primed <= priming;
+    end
+  end
+
   assign col_issue = col_allowed & cw_valid & address_ready & col_credit_ok;
   assign address_issued = col_issue & (~cw_two_ops | ~cw_op_first);
   assign prea_now = (state == PAUSE_CLOSE || state == END_CLOSE) && !rows_pending && row_credit_ok;
@@ -366,7 +381,7 @@ module gen_engine
       PAUSE_DRAIN: begin
         if (stopping || cw_finished) begin
           state_next = END_DRAIN;
-        end else if (!(cw_valid && !cw_op_first)) begin
+        end else if (!(cw_valid && (!cw_op_first || drain_opened))) begin
           state_next = PAUSE_CLOSE;
         end
       end

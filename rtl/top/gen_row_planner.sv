@@ -30,6 +30,7 @@ module gen_row_planner
   // COLUMN SIDE
   input  logic address_issued,       // the last operation of the oldest address has been sent
   output logic address_ready,        // the oldest address not yet sent has its row commands queued
+  output logic address_opened,       // its ACT and every older one have left the planner
   output logic lead_ready,
   output logic resume_ready
 );
@@ -67,8 +68,8 @@ module gen_row_planner
   // WINDOW OF ADDRESSES NOT YET SENT
   logic [ID_W-1:0] window_id [LOOKAHEAD];
   logic [LOOKAHEAD-1:0] window_valid;
-  logic [POINTER_W-1:0] window_write;
-  logic [POINTER_W-1:0] window_read;
+  logic [POINTER_W:0] window_write;   // one bit above the index, so that positions compare across a wrap
+  logic [POINTER_W:0] window_read;
   logic [POINTER_W:0] window_count;
 
   // ROW COMMANDS WAITING FOR CREDITS, one entry per address with its ACT and any PRE before it
@@ -77,6 +78,7 @@ module gen_row_planner
   logic [ROW_W-1:0] queue_open_row [ROW_QUEUE_DEPTH];
   logic [SEQ_W-1:0] queue_open_last [ROW_QUEUE_DEPTH];
   logic [SEQ_W-1:0] queue_last [ROW_QUEUE_DEPTH];
+  logic [POINTER_W:0] queue_window [ROW_QUEUE_DEPTH];  // the address's place in the window
   logic [ROW_QUEUE_DEPTH-1:0] queue_pre_due;  // the entry's PRE has still to go
   logic [ROW_QUEUE_DEPTH-1:0] queue_pre_free; // the PRE's last column comes before the head's address
   logic [QUEUE_POINTER_W-1:0] queue_write;
@@ -88,6 +90,8 @@ module gen_row_planner
   logic head_pop;
   logic out_load;
   logic out_valid;
+  logic out_act;
+  logic [POINTER_W:0] out_window;
   stream_row_t out_word;
   stream_row_t queue_word;
 
@@ -109,6 +113,10 @@ module gen_row_planner
   logic [SEQ_W-1:0] head_last;
   logic [SEQ_W-1:0] head_distance [ROW_QUEUE_DEPTH];
   logic [SEQ_W-1:0] emit_distance;
+  logic [POINTER_W:0] unopened;        // place of the oldest address whose ACT is still in the planner
+  logic unopened_none;
+  logic [POINTER_W:0] opened_ahead;    // addresses from the oldest not yet sent to that place
+  logic opened_all;
 
   assign walk_id = {walk_sid, walk_bank};
 
@@ -126,8 +134,8 @@ module gen_row_planner
 
   // ROW QUEUE
   // The PREs in the queue go out ahead of the ACTs, oldest first, unless an older entry holds the
-  // same bank. The partition's in-order row queue then runs the precharges of a bank-group
-  // rotation together instead of one PRE, tRP and ACT per bank in turn.
+  // same bank. The partition's in-order row queue then runs the precharges of a bank-group rotation
+  // together instead of one PRE, tRP and ACT per bank in turn.
   always_ff @(posedge clk) begin
     if (emit_done && need_act) begin
       queue_id[queue_write] <= emit_id;
@@ -135,6 +143,7 @@ module gen_row_planner
       queue_open_row[queue_write] <= emit_open_row;
       queue_open_last[queue_write] <= emit_open_last;
       queue_last[queue_write] <= emit_last;
+      queue_window[queue_write] <= window_write;
     end
   end
 
@@ -216,8 +225,39 @@ module gen_row_planner
   always_ff @(posedge clk) begin
     if (out_load) begin
       out_word <= queue_word;
+      out_act <= ~pre_found;
+      out_window <= queue_window[queue_read];
     end
   end
+
+  // OPENED ADDRESSES
+  // An address counts as opened once its ACT and every older ACT have left the planner. The place of
+  // the oldest ACT still held is taken a cycle late, which is safe because it only moves forward, and
+  // the columns sent in that cycle are taken off.
+  always_comb begin
+    unopened_none = 1'b0;
+    if (out_valid && out_act) begin
+      unopened = out_window;
+    end else if (queue_count != '0) begin
+      unopened = queue_window[queue_read];
+    end else begin
+      unopened = window_write;
+      unopened_none = ~(emit_done & need_act);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      opened_all <= 1'b0;
+      opened_ahead <= '0;
+    end else begin
+      opened_all <= unopened_none;
+      opened_ahead <= unopened - window_read - (POINTER_W + 1)'(address_issued);
+    end
+  end
+
+  assign address_opened = window_count != '0
+                        & (opened_all | (opened_ahead != '0 & ~opened_ahead[POINTER_W]));
 
   always_comb begin
     if (pre_found) begin
@@ -343,13 +383,13 @@ module gen_row_planner
       window_count <= '0;
     end else begin
       if (emit_done) begin
-        window_id[window_write] <= emit_id;
-        window_valid[window_write] <= 1'b1;
-        window_write <= window_write + POINTER_W'(1);
+        window_id[window_write[POINTER_W-1:0]] <= emit_id;
+        window_valid[window_write[POINTER_W-1:0]] <= 1'b1;
+        window_write <= window_write + (POINTER_W + 1)'(1);
       end
       if (address_issued) begin
-        window_valid[window_read] <= 1'b0;
-        window_read <= window_read + POINTER_W'(1);
+        window_valid[window_read[POINTER_W-1:0]] <= 1'b0;
+        window_read <= window_read + (POINTER_W + 1)'(1);
       end
       window_count <= window_count + (POINTER_W + 1)'(emit_done) - (POINTER_W + 1)'(address_issued);
     end
