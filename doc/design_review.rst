@@ -55,8 +55,8 @@ runs are named by their plusargs (``test=NAME``).
    * - R8
      - A long read march keeps rows open in every cycle, so a due REFab can neither wait nor close the rows.
      - serious
-     - REFpb to unreferenced banks during steps; a due REFab, or P - 1 owed REFpbs with no bank to refresh, raises a maintenance request served at the generator's next row boundary; the stall counts in the throughput. An RFMpb goes to the closed bank of a queued ACT ahead of the row queue head, so RFM bursts do not hold the queue for tRFM each in turn. The window holds from the minimum tick interval derived in the plan (section Refresh window).
-     - bench run ``longstep``; unit bench of ``pc_control`` (RFMpb bursts under per-bank refresh); Murphi bank protocol model
+     - REFpb to unreferenced banks during steps; a due REFab, or P - 1 owed REFpbs with no bank to refresh, raises a maintenance request, for which the generator finishes its address and sends PREA (first sending its opened columns when none has gone since the last resume); the stall counts in the throughput. An RFMpb goes to the closed bank of a queued ACT ahead of the row queue head, so RFM bursts do not hold the queue for tRFM each in turn. The window holds from the minimum tick interval derived in the plan (section Refresh window).
+     - bench run ``longstep``; unit bench of ``pc_control`` (RFMpb bursts under per-bank refresh); Murphi bank protocol model; directed runs ``staggered`` and ``starve`` (``make regress``)
    * - R9
      - The clk_hi path to a far flop priced at about 621 ps against 600.
      - serious
@@ -122,6 +122,77 @@ runs are named by their plusargs (``test=NAME``).
      - serious, open
      - A faster trunk was built: SLVT ``BUFx16f`` repeaters at most 150 um apart on M6 and M7 at twice the width and spacing, a buffer right after each root gate, and the top's mux on a delay chain at the centre so that the levels stay within the skew limit. It reached 804 ps (r12) and 751 ps (r14) at SS; a partition tree with a higher slew aim did not shorten the partition's 320 ps. Left are a clock entry nearer the die centre, which the west-edge clock pins rule out, and a smaller partition.
      - ``make targets`` (runs r12, r14); ``signoff/pending`` row ``insertion_delay``
+
+Faults found after layout
+-------------------------
+
+Nine faults were found at the ports of the laid-out design, after RTL freeze.
+Each row names the broken rule, the mend and the test that fails on the RTL
+before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - Case
+     - Mend
+     - Test
+   * - F1
+     - A march "write down, read up" over shared banks: a planned PRE overtook an older ACT whose address came before the PRE's last column, and all 16 PCs stopped.
+     - A PRE passes older ACTs in the generator's row queue only when its last column comes before the head's address.
+     - directed run ``shared`` (the case and 24 random programs on one range)
+   * - F2
+     - Columns sent after a maintenance resume overtook the PREA in PCs that had not asked, and a PRE then waited for ever.
+     - The generator resumes only when every enabled PC holds all its row credits again; a PC holds a column until an older queued PREA has issued.
+     - directed run ``staggered``; unit bench of ``pc_control``
+   * - F3
+     - Maintenance every 544 cycles met every priming after a resume, so no column went between stalls.
+     - A pause that meets the priming first sends the columns whose rows are open.
+     - directed run ``starve``
+   * - F4
+     - A power-up state of the AHB slave held HREADYOUT low through the reset and replayed a random access.
+     - The raw ``hresetn`` clears the slave's state.
+     - unit bench ``top_ctl`` (32 forced states); four-state reset check
+   * - F5
+     - A channel reset could end a bridged transfer OKAY with stale data, and let STATUS[7] fall before STATUS[5] rose.
+     - Acknowledge is kept through the reset, and the status levels are taken a register after their synchronizer.
+     - unit bench ``cdc_bridge`` (blocked 200 ps late, 500 reset timings)
+   * - F6
+     - RFM counts stayed with the timer sets when SID_BASE moved them.
+     - A SID_BASE write makes every bank due for RFMpb.
+     - unit bench of ``pc_control``
+   * - F7
+     - A second RFMpb to one bank two cycles after the first, with tRFM of 1 to 3.
+     - The due bits clear with the RFMpb in the issue register, and the early candidate is compared with the last cycle's RFMpb.
+     - unit bench of ``pc_control``
+   * - F8
+     - A refused BIN write showed in STATUS[9] one cycle late.
+     - STATUS[9] also reads the refusal pulse.
+     - unit bench ``top_ctl``
+   * - F9
+     - A larger tRC or tRAS written during a step let open rows meet tRCD and tRAS early.
+     - An ACT loads a fixed start value, and every rule keeps the smaller of its old and new value.
+     - unit bench of ``pc_control``
+
+Weaknesses of these mends that no test covers:
+
+- The PC's hold of a column behind a queued PREA compares the low five bits of
+  the sequence distance, which is enough only while every enabled PC receives
+  every column, as it does within a step.
+- A PRE still lets a later column of its own bank and row go first. That is
+  within the DFI rules but is the same kind of overtaking as F2.
+- After a SID_BASE write every bank is due at once, the plan's worst case for
+  the refresh window.
+- The hclk side clears the request phase when ``hrst`` and the channel reset
+  meet. If ``hresetn`` falls in the few cycles after the channel side has
+  copied a request phase at the end of a channel reset, the channel side may
+  replay that request.
+- The ``starve`` run reproduced the fault on the earlier RTL only for starts
+  468 to 481 ns after the tick write; a change of the AHB write latency can
+  move that window, and the run then checks only that the step completes.
+- The stack model of the top-level bench checks each distance against the
+  timing value in force, so no top-level run writes timing during a step.
 
 Coverage and mutants
 --------------------

@@ -393,11 +393,13 @@ banks of its SID group round by round: in every round each of the group's
 banks gets one REFpb, in any order. A REFpb goes only to a closed bank that no
 queued command uses. When P - 1 refreshes are owed (one for P = 1), where
 P is the postpone limit, and no bank can be refreshed, the PC raises
-``cmd_maint_req``. The generator then opens no more rows, sends its columns
-up to the first one whose row it has not opened, and sends PREA. Rows that it
-opened for later columns are closed unused and opened again after the
-maintenance. The generator waits for ``cmd_maint_ack`` from every enabled PC
-that asked before it goes on. A PC acknowledges once it has paid all owed
+``cmd_maint_req``. The generator then opens no more rows, finishes the
+address that it is sending and sends PREA. Rows that it opened for later
+columns are closed unused and opened again after the maintenance. When no
+column has been sent since the step started or last resumed, it first sends
+its columns up to the first one whose row it has not opened, so that every
+stall moves the step on. The generator waits for ``cmd_maint_ack`` from every
+enabled PC that asked, and for every row credit, before it goes on. A PC acknowledges once it has paid all owed
 refresh. The stall counts in the throughput.
 
 The refresh window of the timing rules holds for REFRESH_TICK of at least
@@ -550,7 +552,7 @@ Maintenance request with the generator stopped      served at once: every bank i
 PRE queued before the last column of its row        waits until that column has issued and tRTP or tWR has run out
 PRE planned behind an ACT to another bank           goes first only if its last column comes before that ACT's address
 RD blocked by ``fail_hold``                         the PRE and ACT behind it in other banks still issue in order
-Column behind a PREA in the stream                  cannot occur: no column follows a PREA until it has issued everywhere
+Column behind a PREA in the stream                  waits in the PC until the PREA has issued; the generator sends none before that
 REFpb owed against the row queue head               the REFpb goes first, at any owed count, to a bank no command waits for
 RFMpb due for an ACT behind other row commands      goes once the bank is closed, in a cycle that the head leaves free
 =================================================== ==================================================================

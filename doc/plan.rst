@@ -101,10 +101,13 @@ gets one REFpb, and sends REFpb only to a closed bank that no queued command
 references. The owed count grows while banks are busy. When P - 1 refreshes
 are owed, P being the postpone limit (8 by default), and no bank can be
 refreshed, the PC raises a maintenance request. The generator then opens no
-more rows, sends its columns up to the first one whose row it has not opened,
-and sends PREA. Rows that it opened for later columns are closed unused and
-opened again after the maintenance. The generator waits for the
-acknowledgement of every PC that asked, and resumes. The
+more rows, finishes the address that it is sending and sends PREA. Rows that
+it opened for later columns are closed unused and opened again after the
+maintenance. When no column has been sent since the step started or last
+resumed, it first sends its columns up to the first one whose row it has not
+opened, so that every stall moves the step on. The generator resumes once
+every PC that asked has acknowledged and every PC has returned all its row
+credits. The
 stall counts in the throughput figure. All-bank refresh always goes this way
 during a step.
 
@@ -145,8 +148,8 @@ and a tick interval T.
 S is set by what stands ahead of the maintenance PREA. On the partition side
 that is at most eight row words (its row credits), which can be four PRE and
 ACT pairs of one bank each. On the generator side it is the output register
-and four queued addresses, whose PREs go out before their ACTs, so their
-ACTs wait together. In the worst case every bank ahead has reached RAAIMT,
+and four queued addresses, whose PREs go out before their ACTs wherever
+their last columns allow it, so their ACTs wait together. In the worst case every bank ahead has reached RAAIMT,
 so five ACTs wait for tRFM in turn, and one more waits tRFCpb after a REFpb
 just before the request. At the default timing:
 
@@ -162,6 +165,13 @@ REFpb after the PREA (tRP + 2)                  18       14
 S                                               1,286    956
 T_min at P = 8                                  161      120
 ============================================== ======== ========
+
+A pause that meets the priming after a start or a resume also sends the
+addresses whose ACTs have left the planner, up to about 20 after a resume and
+63 after a start, and its PREA then waits for the last of their columns and
+tWR. That term is not part of S. The bound therefore covers a pause in full
+flow, and a pause during the priming only as far as the bench shows it (run
+``rstn`` at T_min passes).
 
 Without the six waits S is 230 cycles in clk_hi and 188 in clk_lo, and T_min
 at P = 8 is 29 and 24 cycles. The refresh interval of 3.9 us over 48 banks
