@@ -17,6 +17,7 @@ BENCH_SIGNOFF = ("signoff run signoff/sabaean_hte.toml -j 4 --only lock,design,b
 STEPS = [
     ("pytest", "make pytest"),
     ("unit", "make unit"),
+    ("regress", "make regress"),
     ("bench", BENCH_SIGNOFF),
     ("binswitch", "make binswitch binswitch-bad"),
     ("reset", "make reset-sim reset-sim-bad"),
@@ -25,9 +26,9 @@ STEPS = [
     ("early", "make early-signoff"),
 ]
 
-# The bench step shares no files with the others, so it runs beside them and CI takes about as long as the
-# longer of the two lanes.
-LANES = [["bench"], ["pytest", "unit", "binswitch", "reset", "ci-place", "equivalence", "early"]]
+# The bench and regress steps share no files with the others, so they run beside them and CI takes about as
+# long as the longest lane.
+LANES = [["bench"], ["regress"], ["pytest", "unit", "binswitch", "reset", "ci-place", "equivalence", "early"]]
 
 
 # A step named by a key without a colon in signoff/pending is a listed miss. It
