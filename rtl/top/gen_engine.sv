@@ -451,7 +451,16 @@ module gen_engine
 
   // The PREA has left every row queue once every enabled PC holds all its row credits again. A PC that
   // did not ask may still hold it behind its own work, and a column sent before then could pass it.
-  assign maint_done = !maint_open && row_credits_back;
+  // The flag is registered to keep the credit counts of all PCs off the walkers' paths. It cannot be
+  // stale in PAUSE_WAIT: maint_open is set from the cycle before a pause starts until the last
+  // acknowledgement, which comes only after the PREA has issued.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      maint_done <= 1'b0;
+    end else begin
+      maint_done <= !maint_open && row_credits_back;
+    end
+  end
 
   // STREAM WORDS
   always_comb begin
