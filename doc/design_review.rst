@@ -223,6 +223,11 @@ mutants over all modules     26 of 30   16             27                27
 mutants in control logic     14 of 20   14             17                17
 ============================ ========== ============== ================= ================
 
+On the RTL of run r20 (016d9c6), after the nine mends, the same ``--only``
+run gives 97.6% of lines (2135 of 2187), 96.1% of branches (887 of 923) and
+27 of 30 and 17 of 20 mutants at the top. The partition's whole run of r20
+gives 100% of lines, 98.5% of branches and 27 of 30 and 14 of 20 mutants.
+
 The mutants showed that the bench's own tests read the bitmaps of one to six
 PCs a step and take their timing from the bench's own record of the writes,
 so a fault that touches one PC or one configuration register passes them.
