@@ -155,9 +155,13 @@ Not run
 
 - The top's whole sign-off run. With the time-outs doubled it needs more
   than the five hours that remained once the top was laid out, so DRC, the
-  constraint audit (sdc, clocks, constrained, exceptions), rtl, IR drop,
-  power, electrical, parasitics, corners and the record were not run at the
-  top on this layout.
+  constraint audit (sdc, clocks, constrained, exceptions), IR drop, power,
+  electrical, parasitics, corners and the record were not run at the top on
+  this layout. A group run of macros, parasitics, corners and electrical
+  passed macros (11 of 11) and was stopped after 50 minutes with the other
+  three unfinished. The rtl check ran on
+  its own (``--only lock,rtl -j 2``) and passed 6 of 6 in 1,315 s, where it
+  had timed out in r19's whole run.
 - The scan shift simulation (``make scan-sim``) did run, and passes all 18
   chains of both levels on this layout.
 - The partition's gate-level runs on the merged bench ran in its whole run
