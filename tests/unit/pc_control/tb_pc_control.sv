@@ -1003,6 +1003,49 @@ module tb_pc_control;
     run_cycles(20);
   endtask
 
+  // With tRCD above tRAS a PREA can reach the head of the row queue while the columns sent before it
+  // still wait for tRCD. No column has issued since the last PREA, so only its count of columns holds it.
+  // Each round opens its banks anew, because the rule checker counts tRP after a PREA to closed banks too.
+  task automatic phase_prea_mark();
+    int slow_rcd [TIMING_PARAMS];
+    int prea_before;
+
+    $display("PHASE at %0d: PREA behind columns that wait for tRCD above tRAS", cycle);
+    slow_rcd = HI;
+    slow_rcd[T_RCD] = 40;
+    slow_rcd[T_RAS] = 6;
+    timing_setting = timing_set(slow_rcd);
+    run_cycles(400);
+    prea_before = rules.count_prea;
+    for (int k = 1; k <= 12; k++) begin
+      for (int c = 0; c < k; c++) begin
+        access(COL_WR, 0, 4 * (c % 4) + (c / 4) % 4, 200 + k, c);
+      end
+      close_all();
+      run_cycles(120);
+    end
+    step_end();
+    expect_true(rules.count_prea == prea_before + 13, "13 PREAs");
+    timing_setting = timing_set(HI);
+    run_cycles(400);
+  endtask
+
+  // Every timer set of the SID group reaches RAAIMT, so an RFMpb that resets another set's count
+  // shows as a bank over RAAIMT.
+  task automatic phase_rfm_all_sets();
+    int rfm_before;
+
+    $display("PHASE at %0d: RFMpb at RAAIMT in every timer set", cycle);
+    rfm_before = rfm_count;
+    raaimt_setting = 11'd2;
+    run_cycles(2);
+    traffic(3000, 23, TRAFFIC_SIDS, 6);
+    step_end();
+    $display("  %0d RFMpb", rfm_count - rfm_before);
+    raaimt_setting = 11'd1024;
+    run_cycles(20);
+  endtask
+
   // tRC and tRAS written with larger values while rows are open, then the default again and a
   // stretch of traffic longer than the largest value, so that the drained check sees one set.
   logic timing_writes = 1'b0;
@@ -1077,6 +1120,8 @@ module tb_pc_control;
     phase_rfm_once();
     phase_rfm_sid_base();
     phase_timing_write();
+    phase_prea_mark();
+    phase_rfm_all_sets();
 
     run_cycles(600);
     expect_true(drained, "drained after the last step");
