@@ -228,6 +228,36 @@ run gives 97.6% of lines (2135 of 2187), 96.1% of branches (887 of 923) and
 27 of 30 and 17 of 20 mutants at the top. The partition's whole run of r20
 gives 100% of lines, 98.5% of branches and 27 of 30 and 14 of 20 mutants.
 
+The top's whole run of r21 drew the same mutants and left the same six
+survivors as that ``--only`` run:
+
+- ``gen_row_planner.sv:343``, bit 3 of ``emit_open_last`` set in the cycles of
+  a reset or clear. The register is loaded again before the emit stage is
+  valid, so we expect no output to change.
+- ``gen_engine.sv:333``, ``drain_primed`` inverted, so a pause sends its
+  opened columns in full flow and not after the priming. The directed run
+  ``starve`` (``make regress``) is the test of that rule. It is not in the
+  sign-off run list, so sign-off does not count it.
+- ``pc_recovery.sv:45`` and ``row_target[24]`` at ``u_ch6.g_pc[0]``, as in
+  r17. The unit bench of ``pc_control`` now drives RFMpb at RAAIMT 2 across
+  every timer set, and a copy of the design with the count reset of timer set
+  24 inverted fails it (SID 1 bank 8 over RAAIMT without RFMpb).
+- ``run_tail`` held at ``u_ch7``, as in r17. Only power shows it.
+- bit 2 of ``cols_issued`` at ``u_ch3.g_pc[0]``. A PREA is held by this count
+  alone only when no column has issued since the last PREA and its columns
+  still wait, which needs tRCD above tRAS. The unit bench of ``pc_control``
+  now has that case, and a copy with the bit inverted fails it (a precharge
+  before its column).
+
+The partition's whole run of r20 left the three survivors of r17 over all
+modules and six in control logic: the five of r17 and bit 3 of the
+decrement at an ACT in ``act_quiet_count`` (``pc_bank_timers.sv:66``). At an
+ACT that count takes the larger of its decremented value and the new load,
+so the mutant only makes ``drained`` rise up to eight cycles late. No
+document bounds how soon ``drained`` follows the last timer, and no bench
+checks it. The same fault in the decrement without an ACT never lets the
+count reach zero, and the unit bench of ``pc_control`` fails on that copy.
+
 The mutants showed that the bench's own tests read the bitmaps of one to six
 PCs a step and take their timing from the bench's own record of the writes,
 so a fault that touches one PC or one configuration register passes them.
