@@ -70,8 +70,10 @@ Goals reads the bench's throughput, which a group without the bench does
 not measure. It passed in r19's whole run. Levels failed because the top's
 build of r20 wrote the partition's GDS again after the partition's whole
 run (02:52 against 02:35). The database was the same, but the file was not
-the one judged. The partition's whole run was made again on that GDS (see
-the README for its verdict).
+the one judged. The partition's whole run was made again on that GDS
+(``signoff run signoff/hte_channel.toml -j 8``), and it ends in SIGNOFF PASS
+in 39 minutes, its figures within 2% of ``runs/signoff.csv`` (record 25 of
+25).
 
 Compared with r19
 -----------------
