@@ -397,8 +397,9 @@ P is the postpone limit, and no bank can be refreshed, the PC raises
 address that it is sending and sends PREA. Rows that it opened for later
 columns are closed unused and opened again after the maintenance. When no
 column has been sent since the step started or last resumed, it first sends
-its columns up to the first one whose row it has not opened, so that every
-stall moves the step on. The generator waits for ``cmd_maint_ack`` from every
+the columns of up to four addresses whose rows it has opened, stopping at the
+first address whose row it has not opened, so that every stall moves the step
+on. The generator waits for ``cmd_maint_ack`` from every
 enabled PC that asked, and for every row credit, before it goes on. A PC acknowledges once it has paid all owed
 refresh. The stall counts in the throughput.
 
@@ -407,7 +408,8 @@ T_min = S / P cycles, rounded up, where S is the longest maintenance stall
 from the request to the first REFpb after it. At the default timing and
 P = 8, T_min is 161 cycles in the clk_hi bin and 120 in the clk_lo bin. The
 plan derives S (section Refresh window) for the case in which every bank
-ahead of the maintenance PREA has reached RAAIMT at once.
+ahead of the maintenance PREA has reached RAAIMT at once, and shows that a
+pause that meets the priming stays within it.
 
 In all-bank mode a REFab is owed after as many ticks as the group has banks.
 It needs every bank closed, so during a step it always goes through
@@ -520,7 +522,11 @@ cycle after STATUS[5] clears completes normally.
 
 ``hresetn`` alone resets the AHB slave, the bridge's ``hclk`` side and IRQ.
 A running step runs to its end, the bin and the clocks are unchanged, and the
-channel side of the bridge returns to idle. Every register at 0x0004 and above
+channel side of the bridge returns to idle. A channel-domain transfer already
+passed to the channel side completes there and its answer is dropped.
+``hresetn`` changes no handshake level of the bridge, so whenever it comes,
+also shortly after ``rst_n``, the channel side carries out no transfer that
+the host did not issue. Every register at 0x0004 and above
 other than STATUS, IRQ and BIN lives in the channel domain and keeps its
 value.
 
@@ -558,8 +564,8 @@ RFMpb due for an ACT behind other row commands      goes once the bank is closed
 =================================================== ==================================================================
 
 When no column has been sent since the last resume, a maintenance pause first
-sends the addresses up to the first whose ACT the generator still holds, so
-that each stall moves the step on. A PC returns a row credit when the word
+sends up to four addresses, stopping at the first whose ACT the generator
+still holds, so that each stall moves the step on. A PC returns a row credit when the word
 leaves its row queue. After the PREA the generator resumes only when every PC
 that asked has acknowledged and every enabled PC holds all its row credits
 again, so the PREA has issued everywhere before the next column is sent. A

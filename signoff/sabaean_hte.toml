@@ -125,7 +125,7 @@ reason = "sel_ack retimes the clk_lo leg's state onto clk_hi for the bin control
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bin_ctrl.hold", "u_bin_ctrl.root_enable", "u_bin_ctrl.bin", "u_bridge.request", "u_bridge.acknowledge", "u_bridge.blocked", "u_bridge.u_blocked_sync.sync_stage2", "u_ch*.clk_sel_ack", "u_clk_mux.sel_ack", "u_root_hi.u_enable_sync.sync_stage2", "u_root_lo.u_enable_sync.sync_stage2", "u_core.u_step.status", "u_core.u_step.drained", "u_core.u_step.step_done_toggle", "u_core.u_step.clear_done_toggle", "u_core.u_step.refused_toggle"]
+from = ["u_bin_ctrl.hold", "u_bin_ctrl.root_enable", "u_bin_ctrl.bin", "u_bridge.request", "u_bridge.acknowledge", "u_bridge.blocked", "u_bridge.blocked_taken", "u_ch*.clk_sel_ack", "u_clk_mux.sel_ack", "u_root_hi.u_enable_sync.sync_stage2", "u_root_lo.u_enable_sync.sync_stage2", "u_core.u_step.status", "u_core.u_step.drained", "u_core.u_step.step_done_toggle", "u_core.u_step.clear_done_toggle", "u_core.u_step.refused_toggle"]
 reason = "levels and toggles of the bin control, the bridge handshake and the step status each enter a two-stage synchronizer on the receiving clock"
 
 [[crossing]]

@@ -45,6 +45,7 @@ module hte_cdc_bridge (
   logic [31:0] request_wdata;
   logic acknowledge_seen;
   logic blocked_seen;
+  logic blocked_taken;               // the block as seen, one cycle on, with the request phase cleared
   logic launch;
   logic complete;
 
@@ -122,16 +123,23 @@ module hte_cdc_bridge (
   end
 
   // REQUEST PHASE
-  // hresetn alone leaves the phase as it is, so a transfer already launched
-  // completes on the channel side and its answer is recognized and dropped.
-  // The phase is cleared only under the engine reset, to start from a known
-  // value.
+  // Only a channel reset brings the phase to a known value. It is cleared in
+  // every cycle in which the hclk side sees the channel side blocked, and the
+  // channel side takes it over only after blocked_taken, which rises in the
+  // same cycle as the last clear, has come back. No reset of the hclk side
+  // changes the phase, so hresetn alone, before, during or after a channel
+  // reset, starts no transfer, and a transfer already launched completes on
+  // the channel side and its answer is recognized and dropped.
   always_ff @(posedge hclk) begin
-    if (hrst && channel_in_reset) begin
+    if (channel_in_reset) begin
       request <= 1'b0;
     end else if (launch) begin
       request <= !request;
     end
+  end
+
+  always_ff @(posedge hclk) begin
+    blocked_taken <= blocked_seen;
   end
 
   // HCLK SIDE DATA
@@ -157,7 +165,7 @@ module hte_cdc_bridge (
   hte_sync u_echo_sync (
     .clk(clk),
     .rst(1'b0),
-    .d(blocked_seen),
+    .d(blocked_taken),
     .q(blocked_echo)
   );
 
@@ -175,9 +183,10 @@ module hte_cdc_bridge (
 
   // CHANNEL SIDE CONTROL
   // After a channel reset the side stays blocked until the hclk side has seen
-  // the block, then takes the request phase as it stands without running it.
-  // The extra cycle covers a request toggled in the same hclk cycle as the
-  // block was seen, whose synchronizer may resolve one cycle later.
+  // the block and cleared the request phase, then takes the phase without
+  // running it. The extra cycle covers the last clear of the phase, which
+  // changes in the same hclk cycle as blocked_taken and whose synchronizer
+  // may resolve one cycle later.
   // The acknowledge phase is kept through the reset and changes only with
   // that copy, because the hclk side may see it before the block and would
   // then take the reset for an answer.

@@ -8,11 +8,16 @@ module tb_cdc_bridge;
   localparam int TRIALS = 500;
   localparam int RESET_STEP = 5;            // the reset moves by this much from trial to trial
   localparam int LONG_DELAY = 40;           // channel cycles before the answer to the read in flight
+  localparam int HRESET_TRIALS = 96;
+  localparam int HRESET_STEP = 125;         // hresetn moves by this much from trial to trial
 
   // CLOCKS AND RESETS
   logic hclk = 1'b0;
   logic clk = 1'b0;
-  logic hrst = 1'b1;
+  logic hrst_bench = 1'b1;
+  logic hrst;
+  logic hresetn = 1'b1;
+  logic hreset_sync_n;
   logic rst_n = 1'b0;
   logic chan_rst_n;
   logic chan_rst;
@@ -27,6 +32,15 @@ module tb_cdc_bridge;
   );
 
   assign chan_rst = !chan_rst_n;
+
+  // hresetn reaches the hclk side through its own reset synchronizer, as in the engine.
+  hte_rst_sync u_hreset_sync (
+    .clk(hclk),
+    .rst_n_in(hresetn),
+    .rst_n_out(hreset_sync_n)
+  );
+
+  assign hrst = hrst_bench || !hreset_sync_n;
 
   // BRIDGE
   logic start = 1'b0;
@@ -157,9 +171,10 @@ module tb_cdc_bridge;
   end
 
   // HOST SIDE
-  task automatic transfer(input logic [15:0] address, output logic error, output logic [31:0] data);
+  task automatic transfer(input logic [15:0] address, output logic error, output logic [31:0] data,
+                          input logic is_write = 1'b0);
     start = 1'b1;
-    write = 1'b0;
+    write = is_write;
     addr = address;
     @(posedge hclk);
     #(DRIVE);
@@ -193,6 +208,7 @@ module tb_cdc_bridge;
   int errors = 0;
   int wrong_answers = 0;
   int busy_trials = 0;
+  int replays = 0;
 
   initial begin
     logic error;
@@ -203,7 +219,7 @@ module tb_cdc_bridge;
     hclk_cycles(4);
     rst_n = 1'b1;
     hclk_cycles(4);
-    hrst = 1'b0;
+    hrst_bench = 1'b0;
     while (channel_in_reset) begin
       hclk_cycles(1);
     end
@@ -269,6 +285,54 @@ module tb_cdc_bridge;
     $display("%0d of %0d reads met by the channel reset ended OKAY", wrong_answers, TRIALS);
     $display("%0d of %0d channel resets let bin_busy fall", busy_trials, TRIALS);
     errors += wrong_answers + busy_trials;
+
+    // HRESETN AFTER RST_N
+    // A write sets the request phase to 1. The channel reset is released at
+    // t, and hresetn falls HRESET_STEP later in each trial, 0 to 12 ns after
+    // t. No transfer may reach the channel side after the resets but the
+    // host's next read, which ends OKAY with fresh data.
+    for (int trial = 0; trial < HRESET_TRIALS; trial++) begin
+      int requests_before;
+      do begin
+        transfer(16'h0104, error, data, 1'b1);
+        if (error) begin
+          errors++;
+          $display("FAIL hresetn trial %0d: write before the resets ended ERROR", trial);
+        end
+      end while (u_bridge.request != 1'b1);
+      hclk_cycles(4);
+      requests_before = bus_requests;
+      rst_n = 1'b0;
+      #(10_000 + (trial % 11) * 1_000);
+      rst_n = 1'b1;
+      fork
+        begin
+          #(trial * HRESET_STEP);
+          hresetn = 1'b0;
+          #(10_000 + (trial % 21) * 1_000);
+          hresetn = 1'b1;
+        end
+      join
+      do begin
+        hclk_cycles(1);
+      end while (channel_in_reset || hrst);
+      hclk_cycles(20);
+      if (bus_requests != requests_before) begin
+        replays++;
+        if (replays <= 5) begin
+          $display("FAIL hresetn trial %0d (hresetn %0d ps after rst_n): the channel side ran %0d transfers that the host did not issue",
+                   trial, trial * HRESET_STEP, bus_requests - requests_before);
+        end
+      end
+      serial_before = serial;
+      transfer(16'h0104, error, data);
+      if (error || data != 32'hD000_0000 + serial_before + 1) begin
+        errors++;
+        $display("FAIL hresetn trial %0d: read after the resets gave 0x%08h (error %0b)", trial, data, error);
+      end
+    end
+    $display("%0d of %0d hresetn timings after rst_n let the channel side run a transfer again", replays, HRESET_TRIALS);
+    errors += replays;
     if (errors != 0) begin
       $fatal(1, "cdc_bridge bench failed with %0d errors", errors);
     end
