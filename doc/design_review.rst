@@ -126,7 +126,7 @@ runs are named by their plusargs (``test=NAME``).
 Faults found after layout
 -------------------------
 
-Nine faults were found at the ports of the laid-out design, after RTL freeze.
+Ten faults were found at the ports of the laid-out design, after RTL freeze.
 Each row names the broken rule, the mend and the test that fails on the RTL
 before the mend and passes after it.
 
@@ -148,8 +148,8 @@ before the mend and passes after it.
      - directed run ``staggered``; unit bench of ``pc_control``
    * - F3
      - Maintenance every 544 cycles met every priming after a resume, so no column went between stalls.
-     - A pause that meets the priming first sends the columns whose rows are open.
-     - directed run ``starve``
+     - A pause that meets the priming first sends the columns of up to four addresses whose rows are open; the plan bounds its stall within S (section Refresh window).
+     - directed run ``starve``; the limit of four by the unit bench ``top_core`` (16 addresses in one such pause without it)
    * - F4
      - A power-up state of the AHB slave held HREADYOUT low through the reset and replayed a random access.
      - The raw ``hresetn`` clears the slave's state.
@@ -174,6 +174,10 @@ before the mend and passes after it.
      - A larger tRC or tRAS written during a step let open rows meet tRCD and tRAS early.
      - An ACT loads a fixed start value, and every rule keeps the smaller of its old and new value.
      - unit bench of ``pc_control``
+   * - F10
+     - ``hresetn`` 0.1 to 7 ns after the release of ``rst_n`` cleared the bridge's request phase after the channel side had taken it over, and the channel side ran the last bridged transfer again.
+     - Only a channel reset clears the request phase, in every cycle in which the ``hclk`` side sees the block, and the channel side takes the phase over only after a flag that rises with the last clear has come back.
+     - unit bench ``cdc_bridge`` (96 timings of ``hresetn`` 0 to 12 ns after ``rst_n``; 55 replays on the earlier RTL)
 
 Weaknesses of these mends that no test covers:
 
@@ -184,10 +188,12 @@ Weaknesses of these mends that no test covers:
   within the DFI rules but is the same kind of overtaking as F2.
 - After a SID_BASE write every bank is due at once, the plan's worst case for
   the refresh window.
-- The hclk side clears the request phase when ``hrst`` and the channel reset
-  meet. If ``hresetn`` falls in the few cycles after the channel side has
-  copied a request phase at the end of a channel reset, the channel side may
-  replay that request.
+- A second channel reset that ends its drain before the ``hclk`` side's echo
+  of the first release has come back (about four ``hclk`` and three channel
+  cycles) takes that stale echo. If the host launched a transfer in between,
+  the clear of the request phase can then run it on the channel side after
+  its ERROR answer. It needs a second ``rst_n`` pulse that begins and ends
+  within about 12 ns of the end of the first drain; no test covers it.
 - The ``starve`` run reproduced the fault on the earlier RTL only for starts
   468 to 481 ns after the tick write; a change of the AHB write latency can
   move that window, and the run then checks only that the step completes.

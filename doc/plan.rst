@@ -166,12 +166,30 @@ S                                               1,286    956
 T_min at P = 8                                  161      120
 ============================================== ======== ========
 
-A pause that meets the priming after a start or a resume also sends the
-addresses whose ACTs have left the planner, up to about 20 after a resume and
-63 after a start, and its PREA then waits for the last of their columns and
-tWR. That term is not part of S. The bound therefore covers a pause in full
-flow, and a pause during the priming only as far as the bench shows it (run
-``rstn`` at T_min passes).
+The column term counts eight queued columns at tCCD_L. Where they alternate
+between RD and WR, tRTW and tWTR_L make it 70 cycles in clk_hi and 58 in
+clk_lo. The tRFCpb wait runs from a REFpb before the request, so it overlaps
+everything ahead of its ACT, the first PRE's columns included, and with both
+terms at their full size the chain stays within S (1,234 and 913 cycles at
+most).
+
+A pause that meets the priming after a start or a resume finds every bank
+closed and no column sent since. The planner sends a PRE only once the last
+column of its bank has been sent, so the row words ahead of the PREA are ACTs
+to closed banks, at most 13 (the partition's eight and the generator's five).
+The first eight wait together, because the RFMpb or REFpb of each can issue
+while the head waits, and the other five enter the partition's queue as those
+issue and wait together once more: at most two waits of tRFCpb and tRFM, 704
+cycles in clk_hi and 512 in clk_lo, with 54 (42) for tFAW and 16 for the
+credits. The pause sends at most four of the addresses whose ACTs have left
+the planner (``PRIMED_ADDRESSES`` in ``gen_engine``), eight columns, the last
+of them at most tRCD + 34 cycles (tRCD + 31 in clk_lo) after the last ACT.
+Its tWR ends 70 (58) cycles after that ACT, later than tRAS. Such a stall
+lasts at most 4 + 774 + 70 + 18 = 866 cycles in clk_hi and
+4 + 570 + 58 + 14 = 646 in clk_lo, within S. The up to 64 addresses that the
+planner can open after a start would add up to 600 cycles of columns and go
+beyond S, hence the limit. S and T_min above therefore bound every
+maintenance stall.
 
 Without the six waits S is 230 cycles in clk_hi and 188 in clk_lo, and T_min
 at P = 8 is 29 and 24 cycles. The refresh interval of 3.9 us over 48 banks

@@ -44,6 +44,7 @@ module gen_engine
 
   localparam int PRIME_CYCLES = 63;  // longest wait for the row planner's lead before a step's columns begin
   localparam int RESUME_CYCLES = 20; // the same after maintenance, which repeats and counts in the throughput
+  localparam int PRIMED_ADDRESSES = 4; // most addresses that a pause meeting the priming sends (plan, Refresh window)
 
   typedef enum logic [2:0] {
     IDLE,
@@ -75,6 +76,8 @@ module gen_engine
   logic maint_done;
   logic drain_primed;                // the pause met the priming
   logic drain_opened;
+  logic [2:0] drain_sent;            // addresses sent since the pause began
+  logic drain_room;                  // the pause may send another address that it has opened
   logic priming;
   logic resuming;                    // the priming after maintenance, to the shorter lead
   logic [5:0] prime_count;
@@ -324,15 +327,28 @@ module gen_engine
   // their columns. For maintenance and at the end, the column walker only finishes the address it has
   // started. Addresses planned beyond it are dropped, and the row walker restarts from its position after
   // the maintenance. A request that meets the priming would find no column sent since the last resume, so
-  // that pause also sends every address whose ACT has left the planner. Otherwise it stops at the next
-  // address, because the maintenance stall leaves no room for more columns.
+  // that pause also sends the addresses whose ACTs have left the planner, up to PRIMED_ADDRESSES of them,
+  // which keeps its stall within the bound S of the plan. Otherwise it stops at the next address, because
+  // the maintenance stall leaves no room for more columns.
   assign col_allowed = (columns_running & ~priming) | (columns_draining & (~cw_op_first | drain_opened))
                      | (columns_ending & ~cw_op_first);
-  assign drain_opened = drain_primed & address_opened;
+  assign drain_opened = drain_primed & drain_room & address_opened;
 
   always_ff @(posedge clk) begin
     if (state == RUN) begin
       drain_primed <= priming;
+    end
+  end
+
+  // The count starts in the first cycle of the pause and closes the room as the last allowed address ends,
+  // a cycle before the next address could begin.
+  always_ff @(posedge clk) begin
+    if (state != PAUSE_DRAIN) begin
+      drain_sent <= '0;
+      drain_room <= 1'b1;
+    end else if (address_issued) begin
+      drain_sent <= drain_sent + 3'd1;
+      drain_room <= drain_sent != 3'(PRIMED_ADDRESSES - 1);
     end
   end
 

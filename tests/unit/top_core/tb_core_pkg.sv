@@ -14,6 +14,8 @@ package tb_core_pkg;
   int fail_target_seq = 0;
   int stall_percent = 0;
   int maint_at_column [PCS];             // column count at which the PC asks for maintenance, -1 for never
+  int maint_again_after [PCS];           // cycles after its acknowledgement at which the PC asks again, -1 for never
+  int maint_again_last [PCS];            // the delay grows by one each round up to this one
 
   // RECORDS
   int errors = 0;

@@ -751,6 +751,61 @@ module tb_hte_top_core;
     end
   endtask
 
+  // PAUSES THAT MEET THE PRIMING
+  // The generator's own flags say whether a pause met the priming, and its completed addresses are
+  // counted while that pause sends columns.
+  int primed_pauses = 0;
+  int primed_pause_sent = 0;
+  int primed_sent_max = 0;
+  bit primed_counting = 1'b0;
+
+  always @(posedge clk) begin
+    if (dut.u_gen.columns_draining && dut.u_gen.drain_primed) begin
+      if (!primed_counting) begin
+        primed_pauses++;
+        primed_pause_sent = 0;
+      end
+      primed_counting = 1'b1;
+      if (dut.u_gen.address_issued) begin
+        primed_pause_sent++;
+        if (primed_pause_sent > primed_sent_max) begin
+          primed_sent_max = primed_pause_sent;
+        end
+      end
+    end else begin
+      primed_counting = 1'b0;
+    end
+  end
+
+  // PC 5 asks for maintenance again 4 to 40 cycles after each acknowledgement, so that its requests
+  // meet the generator's priming after the resume at every point. Such a pause may send at most four
+  // addresses (plan, section Refresh window).
+  task automatic test_primed_pauses();
+    logic [63:0] words [$];
+    $display("maintenance that meets the priming");
+    set_range(3, 0, 0, 0, 3, 0, 3, 0, 3, 0, 31);
+    words = '{op_elem(0, 3, 0, 0, 1, 1, 0), op_end()};
+    load_program(0, words);
+    primed_pauses = 0;
+    primed_sent_max = 0;
+    maint_at_column[5] = 200;
+    maint_again_after[5] = 4;
+    maint_again_last[5] = 40;
+    run_program_step(0, 16'hFFFF, 60000);
+    $display("FIGURE primed_pauses %0d most_addresses %0d served %0d", primed_pauses, primed_sent_max, maint_served[5]);
+    if (maint_served[5] != 38) begin
+      report_error($sformatf("maintenance served %0d times, not 38", maint_served[5]));
+    end
+    if (primed_sent_max == 0) begin
+      report_error("no pause that met the priming sent an address");
+    end
+    if (primed_sent_max > 4) begin
+      report_error($sformatf("a pause that met the priming sent %0d addresses", primed_sent_max));
+    end
+    maint_at_column[5] = -1;
+    maint_again_after[5] = -1;
+  endtask
+
   task automatic test_stop_on_fail();
     logic [63:0] words [$];
     logic [31:0] data;
@@ -1020,6 +1075,7 @@ module tb_hte_top_core;
     hold_cycles = 0;
     for (int pc = 0; pc < PCS; pc++) begin
       maint_at_column[pc] = -1;
+      maint_again_after[pc] = -1;
       for (int word = 0; word < 256; word++) begin
         expected_bitmap[pc][word] = '0;
       end
@@ -1042,6 +1098,7 @@ module tb_hte_top_core;
     test_marches();
     test_throughput();
     test_credits_and_maintenance();
+    test_primed_pauses();
     test_stop_on_fail();
     test_stop_request();
     test_dense_fails(FAIL_EVERY_READ);

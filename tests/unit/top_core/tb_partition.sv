@@ -58,6 +58,7 @@ module tb_partition
   logic [ROW_W-1:0] bank_row [2][64];
   int maint_state [2];                  // 0 none, 1 asked, 2 served and waiting
   int maint_wait [2];
+  int again_wait [2];                   // cycles to the next request, 0 for none
   int quiet;
   int ready_count;
 
@@ -146,6 +147,7 @@ module tb_partition
         records[pc_index].delete();
         bank_open[pc_index] = '0;
         maint_state[pc_index] <= 0;
+        again_wait[pc_index] = 0;
       end
     end else begin
       if (ready_count < 10) begin
@@ -265,10 +267,12 @@ module tb_partition
         end
 
         // maintenance
-        if (maint_state[pc_index] == 0 && maint_at_column[pc] >= 0 && issued[pc] >= maint_at_column[pc]) begin
+        if (maint_state[pc_index] == 0
+            && ((maint_at_column[pc] >= 0 && issued[pc] >= maint_at_column[pc]) || again_wait[pc_index] == 1)) begin
           maint_state[pc_index] <= 1;
           cmd_maint_req[pc_index] <= 1'b1;
           maint_at_column[pc] = -1;
+          again_wait[pc_index] = 0;
         end else if (maint_state[pc_index] == 2) begin
           maint_wait[pc_index] <= maint_wait[pc_index] - 1;
           if (maint_wait[pc_index] == 0) begin
@@ -276,7 +280,13 @@ module tb_partition
             cmd_maint_req[pc_index] <= 1'b0;
             cmd_maint_ack[pc_index] <= 1'b1;
             maint_served[pc] = maint_served[pc] + 1;
+            if (maint_again_after[pc] >= 0) begin
+              again_wait[pc_index] = maint_again_after[pc] + 1;
+              maint_again_after[pc] = maint_again_after[pc] < maint_again_last[pc] ? maint_again_after[pc] + 1 : -1;
+            end
           end
+        end else if (again_wait[pc_index] > 1) begin
+          again_wait[pc_index]--;
         end
       end
     end
