@@ -160,7 +160,7 @@ before the mend and passes after it.
      - unit bench ``cdc_bridge`` (blocked 200 ps late, 500 reset timings)
    * - F6
      - RFM counts stayed with the timer sets when SID_BASE moved them.
-     - A SID_BASE write makes every bank due for RFMpb.
+     - A SID_BASE write that changes its value makes every bank due for RFMpb.
      - unit bench of ``pc_control``
    * - F7
      - A second RFMpb to one bank two cycles after the first, with tRFM of 1 to 3.
@@ -186,8 +186,8 @@ Weaknesses of these mends that no test covers:
   every column, as it does within a step.
 - A PRE still lets a later column of its own bank and row go first. That is
   within the DFI rules but is the same kind of overtaking as F2.
-- After a SID_BASE write every bank is due at once, the plan's worst case for
-  the refresh window.
+- After a SID_BASE write that changes its value every bank is due at once,
+  the plan's worst case for the refresh window.
 - A second channel reset that ends its drain before the ``hclk`` side's echo
   of the first release has come back (about four ``hclk`` and three channel
   cycles) takes that stale echo. If the host launched a transfer in between,

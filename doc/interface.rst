@@ -421,9 +421,9 @@ goes as soon as the bank is closed and an ACT to it is queued, in a cycle
 that the row queue head leaves free, so it can go before row commands of
 other banks that stand ahead of that ACT. The bank is closed at that point,
 so RFM never needs maintenance. The counts restart at zero after ``rst_n``,
-because the recovery REFab refreshes every row. A SID_BASE write makes every
-bank due, since the timer sets then serve SIDs whose counts the PC has not
-kept, so each bank gets an RFMpb before its next ACT.
+because the recovery REFab refreshes every row. A SID_BASE write that changes
+its value makes every bank due, since the timer sets then serve SIDs whose
+counts the PC has not kept, so each bank gets an RFMpb before its next ACT.
 
 A command counts as queued for the REFpb rule once it was taken in an earlier
 cycle than the refresh decision. Banks are refreshed in round order, and a

@@ -114,9 +114,9 @@ during a step.
 RFM counts the ACTs of every bank. Before an ACT to a bank whose count has
 reached RAAIMT, the PC sends RFMpb to that bank, which is closed at that
 moment. RFM therefore never waits for maintenance, and no bank exceeds
-RAAIMT ACTs between two RFMs. After a SID_BASE write every bank counts as due,
-because the timer sets then serve other SIDs. The RFMpb goes as soon as the bank of a queued
-ACT is closed, in a cycle that the row queue head leaves free, so tRFM runs
+RAAIMT ACTs between two RFMs. After a SID_BASE write that changes its value
+every bank counts as due, because the timer sets then serve other SIDs. The
+RFMpb goes as soon as the bank of a queued ACT is closed, in a cycle that the row queue head leaves free, so tRFM runs
 while the commands ahead of that ACT issue. From the head, the RFMpbs of a
 bank-group-interleaved march, whose banks all reach RAAIMT together, would
 hold the queue for tRFM each in turn. The reference document on HBM
