@@ -126,7 +126,7 @@ runs are named by their plusargs (``test=NAME``).
 Faults found after layout
 -------------------------
 
-Ten faults were found at the ports of the laid-out design, after RTL freeze.
+Eleven faults were found at the ports of the laid-out design, after RTL freeze.
 Each row names the broken rule, the mend and the test that fails on the RTL
 before the mend and passes after it.
 
@@ -178,6 +178,10 @@ before the mend and passes after it.
      - ``hresetn`` 0.1 to 7 ns after the release of ``rst_n`` cleared the bridge's request phase after the channel side had taken it over, and the channel side ran the last bridged transfer again.
      - Only a channel reset clears the request phase, in every cycle in which the ``hclk`` side sees the block, and the channel side takes the phase over only after a flag that rises with the last clear has come back.
      - unit bench ``cdc_bridge`` (96 timings of ``hresetn`` 0 to 12 ns after ``rst_n``; 55 replays on the earlier RTL)
+   * - F11
+     - A second ``rst_n`` 4.5 to 9 ns after the release of the first let the channel side leave its drain on the echo of the first block, and carry out a write answered ERROR once or twice after the resets.
+     - The ``hclk`` side sees ``rst_n`` through a reset synchronizer of its own, which holds the echo low from the reset's fall until two ``hclk`` edges after its rise; the channel side leaves its drain only on an echo that rises after it has read it low since its reset.
+     - unit bench ``cdc_bridge`` (11,286 timings: a write 0 to 16 ns and a second ``rst_n`` of 0.3 to 3 ns 2 to 16 ns after the release of ``rst_n``, of the engine reset, or of ``rst_n`` with ``hresetn`` between, in both bins; 448 faults on the earlier RTL)
 
 Weaknesses of these mends that no test covers:
 
@@ -188,12 +192,11 @@ Weaknesses of these mends that no test covers:
   within the DFI rules but is the same kind of overtaking as F2.
 - After a SID_BASE write that changes its value every bank is due at once,
   the plan's worst case for the refresh window.
-- A second channel reset that ends its drain before the ``hclk`` side's echo
-  of the first release has come back (about four ``hclk`` and three channel
-  cycles) takes that stale echo. If the host launched a transfer in between,
-  the clear of the request phase can then run it on the channel side after
-  its ERROR answer. It needs a second ``rst_n`` pulse that begins and ends
-  within about 12 ns of the end of the first drain; no test covers it.
+- The bridge's unit bench samples every synchronizer input on the clock
+  edge, as two-state simulation does, so a metastable first stage that
+  resolves either way is not simulated; the mend of F11 rests on the echo's
+  low phase of at least one ``hclk`` cycle (2.5 ns), which a channel clock of
+  800 MHz or faster samples at least once.
 - The ``starve`` run reproduced the fault on the earlier RTL only for starts
   468 to 481 ns after the tick write; a change of the AHB write latency can
   move that window, and the run then checks only that the step completes.

@@ -530,6 +530,15 @@ the host did not issue. Every register at 0x0004 and above
 other than STATUS, IRQ and BIN lives in the channel domain and keeps its
 value.
 
+The bridge's ``hclk`` side also sees ``rst_n`` through a reset synchronizer
+of its own, so every pulse of ``rst_n`` reaches it, however short and however
+soon after an earlier reset. After each channel reset the channel side of the
+bridge stays blocked until the ``hclk`` side has seen the block of that
+reset and brought the request phase to its known value; a transfer that the
+host launched before the ``hclk`` side saw the block ends with ERROR and is
+not carried out after the reset. ``rst_n`` needs no least width and no least
+time from the release of an earlier reset.
+
 STATUS[5] is set about one channel cycle and two or three ``hclk`` cycles
 after ``rst_n`` falls. An AHB transfer whose address phase falls while the
 slave's own reset synchronizer is still releasing after ``hresetn`` gets wait

@@ -76,8 +76,8 @@ output_ns = [0.0, 4.0]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
-to = ["u_hreset_sync.*", "u_channel_reset_sync.*", "u_bin_ctrl.u_rst_sync.*", "u_root_hi.u_rst_sync.*", "u_root_lo.u_rst_sync.*"]
-reason = "each reset, and the engine reset formed from both, is released through a two-stage reset synchronizer on the clock it resets"
+to = ["u_hreset_sync.*", "u_channel_reset_sync.*", "u_channel_hreset_sync.*", "u_bin_ctrl.u_rst_sync.*", "u_root_hi.u_rst_sync.*", "u_root_lo.u_rst_sync.*"]
+reason = "each reset, and the engine reset formed from both, is released through a two-stage reset synchronizer on the clock it resets; the bridge's hclk side sees rst_n through one on hclk"
 
 [[crossing]]
 scheme = "other"

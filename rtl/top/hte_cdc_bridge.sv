@@ -3,6 +3,7 @@ module hte_cdc_bridge (
   // HCLK SIDE
   input  logic hclk,
   input  logic hrst,
+  input  logic channel_rst,          // rst_n through a reset synchronizer on hclk
   input  logic hold,                 // bin switch running, taken on the channel side
   input  logic start,                // one cycle, first cycle of the data phase
   input  logic write,
@@ -45,7 +46,7 @@ module hte_cdc_bridge (
   logic [31:0] request_wdata;
   logic acknowledge_seen;
   logic blocked_seen;
-  logic blocked_taken;               // the block as seen, one cycle on, with the request phase cleared
+  logic blocked_taken;               // the block as seen after the channel reset, with the request phase cleared
   logic launch;
   logic complete;
 
@@ -55,6 +56,7 @@ module hte_cdc_bridge (
   logic request_seen;
   logic blocked_echo;
   logic blocked_echo_delayed;
+  logic echo_low_seen;               // the echo has read 0 since the channel reset
   logic accept;
   logic response_error;
   logic [31:0] response_rdata;
@@ -138,8 +140,19 @@ module hte_cdc_bridge (
     end
   end
 
+  // ECHO OF THE BLOCK
+  // channel_rst is set from the fall of rst_n, however short its pulse, until
+  // two hclk edges after its rise, and holds blocked_taken at 0 meanwhile, for
+  // at least one whole hclk cycle after the channel side has left its reset.
+  // Once channel_rst has fallen, blocked_seen only carries samples taken
+  // after the reset's assertion, so blocked_taken rises again only on the
+  // block of the latest reset, with the request phase cleared in that cycle.
   always_ff @(posedge hclk) begin
-    blocked_taken <= blocked_seen;
+    if (channel_rst) begin
+      blocked_taken <= 1'b0;
+    end else begin
+      blocked_taken <= blocked_seen;
+    end
   end
 
   // HCLK SIDE DATA
@@ -184,9 +197,12 @@ module hte_cdc_bridge (
   // CHANNEL SIDE CONTROL
   // After a channel reset the side stays blocked until the hclk side has seen
   // the block and cleared the request phase, then takes the phase without
-  // running it. The extra cycle covers the last clear of the phase, which
-  // changes in the same hclk cycle as blocked_taken and whose synchronizer
-  // may resolve one cycle later.
+  // running it. It leaves the drain only on an echo that rises after it has
+  // read the echo low since the reset, so an echo left from an earlier block
+  // is never taken for the present one (the echo's synchronizer is not reset,
+  // so every value it shows is a sample). The extra cycle covers the last
+  // clear of the phase, which changes in the same hclk cycle as blocked_taken
+  // and whose synchronizer may resolve one cycle later.
   // The acknowledge phase is kept through the reset and changes only with
   // that copy, because the hclk side may see it before the block and would
   // then take the reset for an answer.
@@ -197,13 +213,17 @@ module hte_cdc_bridge (
       channel_state <= CHANNEL_DRAIN;
       blocked <= 1'b1;
       blocked_echo_delayed <= 1'b0;
+      echo_low_seen <= 1'b0;
       bus_req <= 1'b0;
     end else begin
       bus_req <= accept;
       blocked_echo_delayed <= blocked_echo;
+      if (!blocked_echo) begin
+        echo_low_seen <= 1'b1;
+      end
       case (channel_state)
         CHANNEL_DRAIN: begin
-          if (blocked_echo_delayed) begin
+          if (echo_low_seen && blocked_echo_delayed) begin
             acknowledge <= request_seen;
             blocked <= 1'b0;
             channel_state <= CHANNEL_IDLE;

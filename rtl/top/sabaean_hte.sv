@@ -177,6 +177,8 @@ module sabaean_hte
   logic core_clk_free;
   logic core_rst_n;
   logic core_rst;
+  logic channel_reset_h_n;
+  logic channel_reset_h;
   logic [8:0] sel_ack;                      // partitions 0 to 7, then the top
 
   // HCLK SIDE
@@ -313,6 +315,16 @@ module sabaean_hte
 
   assign core_rst = !core_rst_n;
 
+  // The bridge's hclk side sees rst_n through a reset synchronizer of its
+  // own, which no pulse of rst_n can pass unseen.
+  hte_rst_sync u_channel_hreset_sync (
+    .clk(host_clk),
+    .rst_n_in(rst_n),
+    .rst_n_out(channel_reset_h_n)
+  );
+
+  assign channel_reset_h = !channel_reset_h_n;
+
   // AHB-LITE PORT
   hte_ahb_slave u_ahb_slave (
     .hclk(host_clk),
@@ -373,6 +385,7 @@ module sabaean_hte
   hte_cdc_bridge u_bridge (
     .hclk(host_clk),
     .hrst(hrst),
+    .channel_rst(channel_reset_h),
     .hold(bin_hold),
     .start(bridge_start),
     .write(bridge_write),

@@ -59,6 +59,7 @@ module tb_top_ctl;
   logic chan_clk;
   logic chan_rst_n;
   logic chan_rst;
+  logic chan_hrst_n;
 
   logic [15:0] decode_addr;
   logic decode_local;
@@ -158,6 +159,12 @@ module tb_top_ctl;
 
   assign chan_rst = !chan_rst_n;
 
+  hte_rst_sync u_channel_hreset_sync (
+    .clk(host_clk),
+    .rst_n_in(rst_n),
+    .rst_n_out(chan_hrst_n)
+  );
+
   hte_ahb_slave u_ahb_slave (
     .hclk(host_clk),
     .hrst(hrst),
@@ -216,6 +223,7 @@ module tb_top_ctl;
   hte_cdc_bridge u_bridge (
     .hclk(host_clk),
     .hrst(hrst),
+    .channel_rst(!chan_hrst_n),
     .hold(bin_hold),
     .start(bridge_start),
     .write(bridge_write),
