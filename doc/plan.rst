@@ -418,7 +418,10 @@ centre strip, about 55 um      per column, four bitmap SRAMs in two facing pairs
                                merge buffers and the column hub; the generator and its
                                two program SRAMs at the die centre
 west strip, about 35 um        AHB slave, registers, bridge, bin control, root gates,
-                               ``hclk`` test bypass, reset synchronizers, west pins
+                               ``hclk`` test bypass, the ``hclk`` reset synchronizers,
+                               west pins
+die centre, south gap          the top's clock mux and the channel reset synchronizer,
+                               which it clocks
 ============================== =====================================================
 
 A partition of 24,000 instances with about 6,900 scan flops needs about

@@ -61,8 +61,16 @@ BITMAP_SRAM = r"g_hub\[(?P<column>\d+)\].*g_pc\[(?P<local>\d+)\]"
 
 # WEST STRIP REGION
 # The units beside the west pins are held in the strip, clear of the port buffers at the edge.
-WEST_UNITS = r"^u_(ahb_slave|regs|bridge|bin_ctrl|root_hi|root_lo|hclk_bypass|hreset_sync|channel_reset_sync|bin_sync)\."
+WEST_UNITS = r"^u_(ahb_slave|regs|bridge|bin_ctrl|root_hi|root_lo|hclk_bypass|hreset_sync|channel_hreset_sync|bin_sync)\."
 WEST_EDGE_CLEARANCE = 5.0
+
+# CHANNEL RESET REGION
+# The channel reset's synchronizer runs on the top mux's free-running output at the die centre and resets
+# the top's whole channel domain, so it sits beside the mux, in the south gap below the program SRAMs.
+# Held at the west pins, it drew the gates that join the reset with the step control's state there, and
+# their paths crossed the die twice (run r23). The box lies east of the mux and below the trunks.
+CHANNEL_RESET_UNITS = r"^u_channel_reset_sync\."
+CHANNEL_RESET_BOX = (10.0, 0.54, 18.0, 3.24)    # x from the die centre, y above the south partitions
 
 SCAN_FLOPS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
@@ -379,7 +387,11 @@ def top_plan(ports, instances, sizes, classes, site_height, partition, scan_excl
         macros += facing_pair(north_pcs, group_x + pair_width + SRAM_PAIR_GAP)
     check_overlaps(macros, width, height)
     regions = [{"name": "west_strip", "box": [WEST_EDGE_CLEARANCE, strip, WEST_STRIP, height - strip],
-                "pattern": WEST_UNITS}]
+                "pattern": WEST_UNITS},
+               {"name": "channel_reset",
+                "box": [round(die_centre + CHANNEL_RESET_BOX[0], 4), round(south_top + CHANNEL_RESET_BOX[1], 4),
+                        round(die_centre + CHANNEL_RESET_BOX[2], 4), round(south_top + CHANNEL_RESET_BOX[3], 4)],
+                "pattern": CHANNEL_RESET_UNITS}]
 
     # pins
     bits_of = port_bits(ports)
