@@ -16,6 +16,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] eco_modes.tcl]
+source [file join [file dirname [info script]] eco_trim.tcl]
 
 foreach name {ECO_SPEF ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_STEP} {
   if {![env_var_exists_and_non_empty $name]} { error "spef_eco_stage.tcl: $name is not set" }
@@ -70,6 +71,10 @@ if {$::env(ECO_REPAIR) == 1} {
 
   # The session of edits opens before the edits, so that the routes they touch are updated at its end.
   follow_edits
+  # Hold buffers that a setup miss does not need for hold go first, then sizing mends what is left.
+  eco_trim_hold_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) {slow slow_lo} {fast fast_lo fast_shift}
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
   # Hold is mended by delay buffers right before each end that misses the margin, as many as the miss needs
   # at one step each. repair_timing -hold, on run r16's layout, put four buffers on DFI read data inputs
