@@ -174,9 +174,12 @@ $(BUILD_DIR)/$(1)/place.done: $(BUILD_DIR)/$(1)/global_place.done
 	cp $$($(1)_RESULTS)/3_place.def $$($(1)_BUILD)/placed.def
 	touch $$@
 
+# The repairs from the clock tree on read every mode's constraints, so these stages follow them too.
+$(1)_MODE_SDC = $$(sort $$(wildcard $(PROJECT_ROOT)/constraints/*.sdc $(PROJECT_ROOT)/constraints/$(1)/*.sdc))
+
 $(BUILD_DIR)/$(1)/keys/cts.key: FORCE
 	@$(STAMP) $$@ $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/pre_cts.tcl $(FLOW_DIR)/scripts/post_cts.tcl \
-		$(FLOW_DIR)/scripts/modes.tcl \
+		$(FLOW_DIR)/scripts/modes.tcl $$($(1)_MODE_SDC) \
 		$$($(1)_CTS_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/place.done $(BUILD_DIR)/$(1)/keys/cts.key
@@ -185,8 +188,8 @@ $(BUILD_DIR)/$(1)/cts.done: $(BUILD_DIR)/$(1)/place.done $(BUILD_DIR)/$(1)/keys/
 
 $(BUILD_DIR)/$(1)/keys/route.key: FORCE
 	@$(STAMP) $$@ $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/modes.tcl $(TOOLS_DIR)/routed_eco.tcl \
-		$(TOOLS_DIR)/eco_stage.tcl "=$$($(1)_ROUTED_ECO)$$(if $$($(1)_ROUTED_SETUP_MARGIN), margin $$($(1)_ROUTED_SETUP_MARGIN))$$(if $$($(1)_ROUTED_HOLD_MARGIN), hold $$($(1)_ROUTED_HOLD_MARGIN))" \
-		$$(if $$($(1)_SPEF_ECO_ROUNDS),$(TOOLS_DIR)/def_stage.tcl $(TOOLS_DIR)/eco_modes.tcl $(TOOLS_DIR)/spef_extract.tcl $(TOOLS_DIR)/spef_eco_stage.tcl \
+		$(TOOLS_DIR)/eco_stage.tcl $$($(1)_MODE_SDC) "=$$($(1)_ROUTED_ECO)$$(if $$($(1)_ROUTED_SETUP_MARGIN), margin $$($(1)_ROUTED_SETUP_MARGIN))$$(if $$($(1)_ROUTED_HOLD_MARGIN), hold $$($(1)_ROUTED_HOLD_MARGIN))" \
+		$$(if $$($(1)_SPEF_ECO_ROUNDS),$(TOOLS_DIR)/def_stage.tcl $(TOOLS_DIR)/eco_modes.tcl $(TOOLS_DIR)/spef_extract.tcl $(TOOLS_DIR)/spef_eco_stage.tcl $(TOOLS_DIR)/eco_trim.tcl \
 		  "=spef rounds $$($(1)_SPEF_ECO_ROUNDS) setup $$($(1)_SPEF_ECO_SETUP_MARGIN) hold $$($(1)_SPEF_ECO_HOLD_MARGIN) $$($(1)_SPEF_ECO_HOLD_CELL) $$($(1)_SPEF_ECO_HOLD_STEP)") \
 		$$($(1)_ROUTE_SCRIPTS)
 
