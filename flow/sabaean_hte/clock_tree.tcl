@@ -215,6 +215,39 @@ if {[llength $scan_buffers]} {
 }
 puts "clock tree: [llength $scan_buffers] placement buffers taken off scan_clk"
 
+# SCAN CLOCK DELAY AT THE PARTITIONS
+# The PLL clocks reach the top's mux through a delay chain (above), so that the top's registers come about as
+# late as the partitions' own. The scan clock had no such chain: balanced with the top's scan leg, the
+# partitions' scan_clk pins came about 350 ps (FF) before the top's registers, against about 245 ps for
+# clk_hi, and the routed ECO padded the partitions' outputs into the hubs for the capture hold of scan_shift
+# with thousands of buffers, which then cost those paths their setup in func_hi (run r23). Each partition's
+# scan_clk pin therefore gets a chain of SCAN_PARTITION_DELAY_STAGES buffers (SCAN_PARTITION_DELAY_CELL) beside
+# it, which the tree builder balances with the top's scan leg. Twelve stages moved the miss to the other side
+# (the read data inputs); six left both within what the routed ECOs mend.
+set scan_delay_stages [expr {[info exists ::env(SCAN_PARTITION_DELAY_STAGES)] ? $::env(SCAN_PARTITION_DELAY_STAGES) : 0}]
+set scan_delay_cell [expr {[info exists ::env(SCAN_PARTITION_DELAY_CELL)] ? $::env(SCAN_PARTITION_DELAY_CELL) : "BUFx2_ASAP7_75t_R"}]
+if {$scan_delay_stages > 0} {
+  set scan_delay_cells {}
+  foreach instance $partitions {
+    set load [get_pins [$instance getName]/scan_clk]
+    lassign [pin_xy [$instance findITerm scan_clk]] x y
+    for {set stage 0} {$stage < $scan_delay_stages} {incr stage} {
+      set name scan_delay_[$instance getName]_$stage
+      set buffer [insert_buffer -buffer_cell $scan_delay_cell -load_pins $load -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net]
+      set db_buffer [sta::sta_to_db_inst $buffer]
+      lappend scan_delay_cells $db_buffer
+      set load [get_pins [$db_buffer getName]/A]
+    }
+  }
+  # Kept as built, with the nets between them, once every chain stands.
+  foreach db_buffer $scan_delay_cells {
+    set_dont_touch [get_cells [$db_buffer getName]]
+    set_dont_touch [get_nets [[[$db_buffer findITerm Y] getNet] getName]]
+  }
+  puts "clock tree: $scan_delay_stages $scan_delay_cell before each partition's scan_clk"
+}
+
 # TREES BELOW THE MUX
 # The tree builder works only on the nets listed, so the PLL trunks stay as built above. It builds trees on
 # every other net that reaches a register, an SRAM or a clock gate.

@@ -6,6 +6,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/sabaean_hte/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+# Delay before each partition's scan clock pin, in buffers (flow/sabaean_hte/clock_tree.tcl).
+export SCAN_PARTITION_DELAY_STAGES = 6
+export SCAN_PARTITION_DELAY_CELL = BUFx2_ASAP7_75t_R
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
