@@ -243,7 +243,7 @@ survivors as that ``--only`` run:
 - ``gen_row_planner.sv:343``, bit 3 of ``emit_open_last`` set in the cycles of
   a reset or clear. The register is loaded again before the emit stage is
   valid, so we expect no output to change.
-- ``gen_engine.sv:333``, ``drain_primed`` inverted, so a pause sends its
+- ``gen_engine.sv:337``, ``drain_primed`` inverted, so a pause sends its
   opened columns in full flow and not after the priming. The directed run
   ``starve`` (``make regress``) is the test of that rule. It is not in the
   sign-off run list, so sign-off does not count it.

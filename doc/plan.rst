@@ -456,7 +456,12 @@ there, so that the top's registers get their clock about as late as the
 partitions' registers do through the H-tree and their own trees, which keeps
 hold repair on the paths between the levels small. The tree builder then
 builds the top's register tree from the mux output, with the SRAM clock pins
-on it, and the trees of ``hclk`` and ``scan_clk``. Synthesis maps each mux's
+on it, and the trees of ``hclk`` and ``scan_clk``. The scan clock has a chain
+of its own for the same reason: each partition's ``scan_clk`` pin sits behind
+six buffers beside it, which the tree builder balances with the top's scan
+leg. Without them the partitions shifted about 350 ps (FF) ahead of the top's
+registers, and the hold repair of the scan test's capture on the partitions'
+outputs into the hubs took those paths' setup in ``func_hi``. Synthesis maps each mux's
 OR to its smallest gate, so the flow moves it beside the mux legs and sizes
 it up before the tree is built.
 
