@@ -202,26 +202,37 @@ every layout of 4ded9c1:
    PASS  equiv        6 of 6 items passed, 258 s
    PASS  crossings    15 of 15 items passed, 1036 s
    PASS  gatesim      24 of 24 items passed, 1523 s
+   PASS  rtl          6 of 6 items passed, 2356 s
+   PASS  lvs          7 of 7 items passed, 2545 s
+   PASS  grid         7 of 7 items passed, 2799 s
+   PASS  power        6 of 6 items passed, 3371 s
+   PASS  macros       11 of 11 items passed, 3952 s
 
    --only parasitics,corners,slack,electrical -j 8
-   worst slack of each timing session that ended, ns:
-   func_hi/SS setup 0.0043 hold 0.0478
-   func_hi/FF setup 0.2749 hold 0.0010
-   func_lo/SS setup 0.0981 hold 0.0478
-   func_lo/TT setup 0.3255 hold 0.0230
+   PASS  parasitics   3 of 3 items passed, 3685 s
+   PASS  electrical   19 of 19 items passed, 3686 s
+   OPEN  slack        71 of 72 items passed, 3697 s
+           fail hold/scan_shift/SS: -0.002712 ns (at least 0), ahb_haddr[0] to u_ahb_slave.access_addr[0]$_DFFE_PP_/D;
+           7 of 100158 endpoints miss, by 0.01348 ns in all
+   PASS  corners      14 of 14 items passed, 3698 s
+   figures: period_ns=0.909 setup_slack_ns=0.004316 hold_slack_ns=-0.002712
+
+   worst slack of each timing session, ns:
+   func_hi/SS setup 0.0043 hold 0.0478     func_lo/SS setup 0.0981 hold 0.0478
+   func_hi/TT setup 0.2021 hold 0.0235     func_lo/TT setup 0.3255 hold 0.0230
+   func_hi/FF setup 0.2749 hold 0.0010     func_lo/FF setup 0.4397 hold 0.0062
    scan_shift/SS setup 0.0981 hold -0.0027
+   scan_shift/TT setup 0.3255 hold 0.0073
    scan_shift/FF setup 0.4397 hold 0.0003
 
-The hold miss in scan_shift at SS is on five ``ahb_haddr`` inputs into
+The hold miss in scan_shift at SS is on seven ends, ``ahb_haddr`` inputs into
 ``u_ahb_slave.access_addr`` (-2.7 to -2.0 ps). Their budget counts from the
 scan clock's mean arrival at the top's registers (636.5 ps, a merge buffer's
 register), and the ``hclk`` flops shift on the test bypass, whose branch
 reaches them at 728.2 ps; the input path has one hold buffer. The second
 routed ECO times one extraction, on which every hold end read +2.94 ps or
-more. The runs were stopped at 03:4x to land, with the timing sessions of
-func_hi TT, func_lo FF and scan_shift TT and the checks rtl, routing, LVS,
-DRC, power, IR and grid of the second group unfinished, so no verdict of
-the slack check exists for this layout.
+more. The second group was stopped at 04:10 to land, with routing, DRC, IR and
+levels unfinished.
 
 Next: a hold margin for the slow scenes in the second ECO, or a delay
 buffer on the AHB inputs' scan budget, and the layout checks that were not
