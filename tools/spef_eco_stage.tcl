@@ -22,7 +22,7 @@ foreach name {ECO_SPEF ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL
   if {![env_var_exists_and_non_empty $name]} { error "spef_eco_stage.tcl: $name is not set" }
 }
 if {![file exists $::env(ECO_SPEF)]} { error "spef_eco_stage.tcl: no SPEF $::env(ECO_SPEF)" }
-read_spef $::env(ECO_SPEF)
+eco_read_modes $::env(ECO_SPEF)
 
 # Ends of internal pins whose hold slack lies under the margin, in ps, as a dict of pin name and worst slack
 # over all scenes. Output ports are not ends here.
