@@ -22,3 +22,4 @@ r20_fault_repair_layout,both levels,rebuild to GDS from an empty build folder af
 r21_top_whole_run,sabaean_hte,whole sign-off of the top on r20's build stopped in the constraint audit; grid IR power routing in a group run,+0.0052 sign-off func_hi SS,0.000,+0.0078 sign-off scan_shift FF,0 overflow (layout of r20),DRC deck passed on 504 windows,die 1040.3 x 231.7 um; no verdict; all checks reached pass but size (open); audit about 9 h a mode
 r22_bridge_priming_layout,both levels,new top layout after the bridge and priming mends; whole sign-off of the partition; group run of the top stopped in its timing checks,-0.1092 sign-off func_hi SS (partition +0.016; flat -0.1049),-2.753 sign-off func_hi SS,+0.0150 sign-off func_hi FF (partition +0.008),0 overflow in the second ECO's routing of its edits,DRC deck passed on 504 windows,die 1040.3 x 231.7 um; partition SIGNOFF PASS; top setup missed; RTL of 187964c
 r23_bridge_reset_scan_clock_layout,both levels,bridge mend; three top layouts (reset gate drawn west; hold buffers for scan capture; scan clock delayed at the partitions); whole sign-off of the partition; group runs of the top,+0.0043 sign-off func_hi SS (partition +0.016; flat +0.0077),0.000,-0.0027 sign-off scan_shift SS on five AHB inputs (+0.0010 func_hi FF; partition +0.008),0 overflow in the second ECO's routing of its edits,not judged on the final top layout,die 1040.3 x 231.7 um; partition SIGNOFF PASS; top hold missed by 2.7 ps; layout of f811b82 on RTL of 4ded9c1
+r24_eco_port_budget_layout,both levels,second routed ECO reads the SPEF before the constraints; top routed again from global routing; whole sign-off of the partition; group runs of the top,+0.0045 sign-off func_hi SS (partition +0.016; flat +0.0077),0.000,+0.0028 sign-off func_hi FF (+0.0085 scan_shift SS; partition +0.008),0 overflow in the second ECO's routing of its edits,DRC deck passed on 504 windows,die 1040.3 x 231.7 um; partition SIGNOFF PASS; every top check run passes but size; layout of e6dd8e9 on RTL of 4ded9c1
