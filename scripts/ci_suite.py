@@ -11,7 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # The bench step also judges coverage and mutants, which repeat every run of both benches on
 # instrumented and mutated builds.
-BENCH_SIGNOFF = ("signoff run signoff/sabaean_hte.toml -j 4 --only lock,design,bench,coverage,mutants"
+BENCH_SIGNOFF = ("signoff run signoff/sabaean_hte.toml -j 8 --only lock,design,bench,coverage,mutants"
                  " --out build/signoff-ci/bench")
 
 STEPS = [
